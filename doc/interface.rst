@@ -113,7 +113,8 @@ or to ``h mod 2^(L+1)`` when ``b < P``.
 Every bucket has a metadata word with the valid bit and a two-bit age of each
 slot and a split record. The age is cleared by INSERT and counts UPDATEs of the
 entry, saturating at 3; an UPDATE of an entry whose age is already 3 counts in the
-``hot_updates`` counter. The split record holds the level at which the bucket's
+``hot_updates`` counter. Stash entries carry no age, so an UPDATE of a stash entry
+never counts there. The split record holds the level at which the bucket's
 entries were last placed. When an operation reads a bucket whose record does not
 agree with the level that the index used, the ``index_faults`` counter counts it.
 It is zero in correct operation.
@@ -131,9 +132,12 @@ the macros and runs under traffic.
 
 Between the mover's read of bucket ``P`` and its first write, the mover buffer is
 the current copy of ``P``. LOOKUP, INSERT and UPDATE of ``P`` act on the buffer.
-A DELETE of ``P`` acts on the memory copy only, so when it meets an entry that is
-also in the buffer it returns DELETED and the entry is present again once the
-mover has written the bucket back. The live entry count still falls by one. This
+A DELETE of ``P`` acts on the memory copy only. Its status and value are those of
+the memory copy, which may be older than the buffer: a key inserted into the
+buffer is a MISS, and a key updated there returns its value before the update.
+When it meets an entry that is also in the buffer it returns DELETED, and the
+entry is present again once the mover has written the bucket back. The live entry
+count still falls by one. This
 is the behaviour of the frozen design. The late change makes such a DELETE clear
 the buffer entry as well.
 
@@ -265,7 +269,8 @@ queues, shards and counters included. Operations in flight are discarded without
 a response. Within two ``core_clk`` edges of its fall ``reqN_ready`` and
 ``rspN_valid`` are low. After its rise, the core requests the configuration from
 the ``hclk`` side, and each shard loads the start level and clears the metadata
-of all 256 buckets, its stash and its mover buffer, which takes 256 cycles. Only
+of all 256 buckets, its stash and its mover buffer, which takes 256 writes and
+about 260 cycles from the arrival of the configuration. Only
 then does ``reqN_ready`` rise. The table is empty afterwards. The AHB-Lite side
 is not reset. While the core is not ready, a counter read ends with an ERROR
 response; CONFIG can still be written and is delivered once the core is ready.
