@@ -291,8 +291,8 @@ slave has left reset.
      - Minimum low time
      - What it must clear
    * - ``core_rst_n``
-     - 8 ``core_clk`` cycles, clock running
-     - synchronizer (2), registered shard copy (2), pipelines and credit loops
+     - 8 ``core_clk`` cycles, with ``core_clk`` and ``hclk`` running
+     - synchronizer (2), registered shard copy (2), pipelines and credit loops, and the ``hclk`` side's view of the core state (3 ``hclk`` cycles)
    * - ``hresetn``
      - 4 ``hclk`` cycles, clock running
      - synchronizer (2), AHB-Lite data phase, handshake request
@@ -331,8 +331,8 @@ without wait states.
    * - 0x008
      - STATUS
      - RO
-     - 0
-     - [0] CORE_READY, the synchronized ready state of the core; [1] CONFIG_BUSY, a configuration transfer is in progress
+     - see fields
+     - [0] CORE_READY, the synchronized ready state of the core, which an ``hresetn`` alone does not clear; [1] CONFIG_BUSY, a configuration transfer is in progress, 0 after ``hresetn``
    * - 0x00C
      - COUNTER_SELECT
      - RW
@@ -344,7 +344,9 @@ without wait states.
      - none
      - A read fetches the selected counter from the core, with wait states. ERROR when CORE_READY is low at the address phase or falls before the value arrives
 
-Every write of CONFIG is sent to the core whole. A write of CONFIG while a
+Every write of CONFIG is sent to the core whole. A CONFIG written while the core
+is in reset is the one that the core receives after its reset, so its START_LEVEL
+applies at that post-reset clear. A write of CONFIG while a
 transfer is in progress is sent after it. Counters are 32 bits, wrap, and are
 cleared by a core reset. A counter read during traffic returns a value that the
 counter held on some edge between the address phase and the end of the transfer.

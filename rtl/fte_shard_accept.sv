@@ -213,9 +213,9 @@ module fte_shard_accept (
     end
   end
 
-  head_select_matches: assert property (@(posedge clk) disable iff (reset) (from_queue == (count != 3'd0)) && (!from_queue || (entry_select == (DEPTH'(1) << read_ptr))));
+  head_select_matches: assert property (@(posedge clk) disable iff (reset !== 1'b0) (from_queue == (count != 3'd0)) && (!from_queue || (entry_select == (DEPTH'(1) << read_ptr))));
   // the spine holds four credits
-  no_overflow: assert property (@(posedge clk) disable iff (reset) !(in_valid && (count == 3'd4)));
-  no_request_before_ready: assert property (@(posedge clk) disable iff (reset) !(in_valid && !ready));
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(in_valid && (count == 3'd4)));
+  no_request_before_ready: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(in_valid && !ready));
 
 endmodule

@@ -135,6 +135,6 @@ module fte_shard_compare #(
   end
 
   // the split record of every bucket read must agree with the index
-  split_record_agrees: assert property (@(posedge clk) disable iff (reset) !fault);
+  split_record_agrees: assert property (@(posedge clk) disable iff (reset !== 1'b0) !fault);
 
 endmodule

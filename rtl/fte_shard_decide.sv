@@ -242,6 +242,6 @@ module fte_shard_decide #(
   end
 
   // a key is held at most once
-  key_held_once: assert property (@(posedge clk) disable iff (reset) !is_op || $onehot0({s3_slot_hit, s3_stash_hit}));
+  key_held_once: assert property (@(posedge clk) disable iff (reset !== 1'b0) !is_op || $onehot0({s3_slot_hit, s3_stash_hit}));
 
 endmodule

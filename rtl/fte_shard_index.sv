@@ -149,8 +149,8 @@ module fte_shard_index (
         credit[l] <= credit[l] + {2'd0, credit_pulse[l]} - {2'd0, spend};
       end
     end
-    credit_no_overflow: assert property (@(posedge clk) disable iff (reset) !(credit_pulse[l] && !spend && (credit[l] == 3'd4)));
-    credit_no_underflow: assert property (@(posedge clk) disable iff (reset) !(spend && (credit[l] == 3'd0)));
+    credit_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(credit_pulse[l] && !spend && (credit[l] == 3'd4)));
+    credit_no_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(spend && (credit[l] == 3'd0)));
   end
 
   // read stage register
@@ -226,7 +226,7 @@ module fte_shard_index (
   end
 
   // one macro access an edge
-  no_read_on_write_edge: assert property (@(posedge clk) disable iff (reset) !(reserve[0] && read_issue));
-  no_issue_during_clear: assert property (@(posedge clk) disable iff (reset) !(clear_write && (take || mover_take)));
+  no_read_on_write_edge: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(reserve[0] && read_issue));
+  no_issue_during_clear: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(clear_write && (take || mover_take)));
 
 endmodule

@@ -50,20 +50,25 @@ module fte_shard_mover (
   logic [1:0]  drain_count;
   logic [8:0]  buckets_in_use;
   logic [11:0] threshold;
+  logic        enable;
   logic        trigger;
   logic [3:0]  start_mask;
   logic [3:0]  mask_upper;
 
   // split trigger, two registers behind the live count
+  // the enable is registered beside the threshold, so that one CONFIG update
+  // never pairs the new enable with the old load
   assign buckets_in_use = {1'b0, mask_low} + 9'd1 + {1'b0, split_pointer};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       threshold <= '0;
+      enable    <= 1'b0;
       trigger   <= 1'b0;
     end else begin
       threshold <= 12'(cfg_load * buckets_in_use);
-      trigger   <= cfg_valid && cfg_mover_en && !level[3] && ({1'b0, live_entries} > threshold);
+      enable    <= cfg_valid && cfg_mover_en;
+      trigger   <= enable && !level[3] && ({1'b0, live_entries} > threshold);
     end
   end
 
@@ -161,8 +166,8 @@ module fte_shard_mover (
   assign mask_high = {mask_upper[2:0], 5'h1f};
 
   // the index never refuses the second write pass
-  high_pass_issues: assert property (@(posedge clk) disable iff (reset) !state[WRITE_HIGH] || take);
-  load_after_read: assert property (@(posedge clk) disable iff (reset) !buffer_loaded || state[LOAD]);
-  state_one_hot: assert property (@(posedge clk) disable iff (reset) $onehot0(state));
+  high_pass_issues: assert property (@(posedge clk) disable iff (reset !== 1'b0) !state[WRITE_HIGH] || take);
+  load_after_read: assert property (@(posedge clk) disable iff (reset !== 1'b0) !buffer_loaded || state[LOAD]);
+  state_one_hot: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(state));
 
 endmodule
