@@ -483,6 +483,7 @@ def run_resets():
     case.emit("waith 8")
     case.counter(0, 0, resp=ERROR)
     case.ahbr(REG_STATUS, data=0, mask=1)
+    case.emit("sync_ahb")
     case.emit("crst_release")
     case.wait_ready()
 
@@ -923,6 +924,7 @@ def run_ahb():
     case.ahbw(REG_CONFIG, config_word(9, 0, 3))
     case.ahbr(REG_CONFIG)
     case.counter(4, 0, resp=ERROR)
+    case.emit("sync_ahb")
     case.emit("crst_release")
     case.engine.core_reset()
     case.wait_ready()
