@@ -1,0 +1,73 @@
+create_clock -name core_clk -period 909 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks core_clk]
+}
+
+# scan held off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+# scan_mode low keeps the reset synchronizer path in use
+set_case_analysis 0 [get_ports scan_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the macros have a typical view only, so they carry twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# drive and load
+# views are written without the driver, which would be counted into every arc
+if {![info exists ::env(SDC_NO_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# Every boundary signal is registered on both sides, so a crossing is one spine
+# register, the wire through the spine and channel, and one shard register.
+# Outside the shard that is clk-to-q (about 60 ps), up to 45 um of buffered wire
+# (about 120 ps), setup (about 30 ps) and the spine's tree against the shard's
+# latency (up to 150 ps). Inputs therefore arrive 45% into the cycle (410 ps)
+# and outputs are needed 50% before the edge (455 ps). Both leave over 400 ps
+# inside the shard, where the port registers stand at the pin edge.
+set input_arrival 410
+set output_required 455
+
+# request
+set request_in [get_ports -filter "direction == input" req_*]
+set_input_delay {*}$core -max $input_arrival $request_in
+set_input_delay {*}$core -min 0 $request_in
+set_output_delay {*}$core -max $output_required [get_ports req_credit]
+set_output_delay {*}$core -min 0 [get_ports req_credit]
+
+# response
+set response_out [get_ports -filter "direction == output" rsp_*]
+set_output_delay {*}$core -max $output_required $response_out
+set_output_delay {*}$core -min 0 $response_out
+set_input_delay {*}$core -max $input_arrival [get_ports rsp_credit*]
+set_input_delay {*}$core -min 0 [get_ports rsp_credit*]
+
+# configuration
+set_input_delay {*}$core -max $input_arrival [get_ports cfg_*]
+set_input_delay {*}$core -min 0 [get_ports cfg_*]
+set_output_delay {*}$core -max $output_required [get_ports shard_ready]
+set_output_delay {*}$core -min 0 [get_ports shard_ready]
+
+# counters
+set_input_delay {*}$core -max $input_arrival [get_ports cnt_sel*]
+set_input_delay {*}$core -min 0 [get_ports cnt_sel*]
+set_output_delay {*}$core -max $output_required [get_ports cnt_data*]
+set_output_delay {*}$core -min 0 [get_ports cnt_data*]
+
+# reset and scan
+set test_in [get_ports {rst_n scan_en scan_mode scan_in*}]
+set_input_delay {*}$core -max $input_arrival $test_in
+set_input_delay {*}$core -min 0 $test_in
+set_output_delay {*}$core -max $output_required [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
