@@ -1,0 +1,128 @@
+source flow/fte_shard/setup.tcl
+
+read_libraries
+read_verilog $build_dir/1_synth.v
+link_design $block
+set_layer_values
+set_cell_limits
+read_constraints $sdc_file
+
+# outline
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# macros
+# slot2 and slot3 stand flush with the east edge, pins facing west; slot0 and
+# slot1 face them across the datapath channel (MY); the meta macro stands west
+# of that column, centred, pins facing west toward the control region
+set core [[ord::get_db_block] getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+
+set slots {}
+foreach inst [block_instances fakeram_256x128] {
+  if {![regexp {slot\D*(\d+)} [$inst getName] -> index]} {
+    error "no slot number in [$inst getName]"
+  }
+  dict set slots $index $inst
+}
+set metas [block_instances fakeram7_256x32]
+if {[dict size $slots] != 4 || [llength $metas] != 1} {
+  error "expected four slot macros and one meta macro, found [dict size $slots] and [llength $metas]"
+}
+set meta [lindex $metas 0]
+
+set slot_width [microns [[[dict get $slots 0] getMaster] getWidth]]
+set slot_height [microns [[[dict get $slots 0] getMaster] getHeight]]
+set meta_width [microns [[$meta getMaster] getWidth]]
+set meta_height [microns [[$meta getMaster] getHeight]]
+
+set column_bottom [expr {$core_bottom + ($core_top - $core_bottom - 2 * $slot_height) / 2}]
+set east_x [expr {$core_right - $slot_width}]
+set west_x [expr {$east_x - $channel_width - $slot_width}]
+# no row fits between the meta macro and the slot column
+set meta_x [expr {$west_x - 2 * $macro_halo - $meta_width}]
+set meta_y [expr {($core_bottom + $core_top - $meta_height) / 2}]
+
+place_macro -macro_name [[dict get $slots 2] getName] -location [list $east_x $column_bottom] -orientation R0
+place_macro -macro_name [[dict get $slots 3] getName] -location [list $east_x [expr {$column_bottom + $slot_height}]] -orientation R0
+place_macro -macro_name [[dict get $slots 0] getName] -location [list $west_x $column_bottom] -orientation MY
+place_macro -macro_name [[dict get $slots 1] getName] -location [list $west_x [expr {$column_bottom + $slot_height}]] -orientation MY
+place_macro -macro_name [$meta getName] -location [list $meta_x $meta_y] -orientation R0
+foreach inst [concat [dict values $slots] $meta] {
+  $inst setPlacementStatus FIRM
+}
+
+# rows and taps
+# rows under 14 um would get no tap, so they are dropped
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+
+# pins
+# every pin on the west edge, spine field order from south to north,
+# alternating M4 and M6
+set pin_groups {
+  response {rsp_valid rsp_credit rsp_tag rsp_status rsp_value rsp_lane}
+  counters {cnt_sel cnt_data}
+  clock {core_clk}
+  reset_scan {rst_n scan_en scan_mode scan_in scan_out}
+  configuration {cfg_valid cfg_start_level cfg_mover_en cfg_load shard_ready}
+  request {req_valid req_credit req_op req_key req_value req_tag req_hash req_lane}
+}
+set ordered {}
+set placed_names {}
+foreach {group fields} $pin_groups {
+  foreach field $fields {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {$name eq $field} {
+        lappend bits [list 0 $bterm]
+      } elseif {[regexp "^[string map {[ \\[ ] \\]} $field]\\\[(\\d+)\\\]\$" $name -> bit]} {
+        lappend bits [list $bit $bterm]
+      }
+    }
+    if {![llength $bits]} {
+      error "pin field $field matches no port"
+    }
+    foreach pair [lsort -integer -index 0 $bits] {
+      lappend ordered [lindex $pair 1]
+      lappend placed_names [[lindex $pair 1] getName]
+    }
+  }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] ni $placed_names} {
+    error "port [$bterm getName] is in no pin group"
+  }
+}
+
+set pin_count [llength $ordered]
+set pin_pitch [expr {($core_top - $core_bottom) / $pin_count}]
+set pin_depth 0.3
+set index 0
+foreach bterm $ordered {
+  set y [expr {$core_bottom + ($index + 0.5) * $pin_pitch}]
+  if {$index % 2} {
+    set layer M6
+    set track_pitch 0.064
+    set track_offset 0.016
+    set width 0.032
+  } else {
+    set layer M4
+    set track_pitch 0.048
+    set track_offset 0.012
+    set width 0.024
+  }
+  set y [expr {$track_offset + round(($y - $track_offset) / $track_pitch) * $track_pitch}]
+  place_pin -pin_name [$bterm getName] -layer $layer -location [list [expr {$pin_depth / 2}] $y] -pin_size [list $pin_depth $width]
+  incr index
+}
+
+save_stage 2_1_floorplan

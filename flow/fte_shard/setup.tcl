@@ -1,0 +1,29 @@
+source flow/lib/flow.tcl
+
+set block fte_shard
+set build_dir $::env(BUILD_DIR)
+set sdc_file constraints/fte_shard.func.sdc
+set macro_masters {fakeram_256x128 fakeram7_256x32}
+
+# the platform's smallest sizes crowd M1 and M2; DFFHQx4 has no scan twin
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DHL* DLL* DFFL*}
+
+# outline, twice as tall as wide; taken from the first full pass
+set die_width [expr {[info exists ::env(SHARD_WIDTH)] ? $::env(SHARD_WIDTH) : 92.0}]
+set die_height [expr {[info exists ::env(SHARD_HEIGHT)] ? $::env(SHARD_HEIGHT) : 184.0}]
+set core_margin 1.08
+
+# macros
+set channel_width 18.0
+set macro_halo 1.0
+set routing_layers M1-M6
+
+# scan
+# first stages of synchronizers are never scanned, so no chain ends on one
+set scan_excluded {*sync.stage1*}
+set scan_inputs {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
+set scan_outputs {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+set scan_strip_height 4.32
+
+# placement
+set place_density 0.6

@@ -1,0 +1,66 @@
+source flow/fte_top/setup.tcl
+source flow/lib/scan.tcl
+source flow/lib/checks.tcl
+load_top_stage 2_3_scan
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# reset synchronizers
+# Each stands in a small region at its reset port. Left to the placer, the
+# core synchronizer went to the middle of its fanout, half the die from
+# core_rst_n, and the port's paths through the scan bypass missed their bound.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set region_width [dbu 8.0]
+set region_height [dbu 2.16]
+foreach {port pattern} {core_rst_n u_core_reset.* hresetn u_ahb_reset.*} {
+  set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set left [expr {max([$core xMin], $x - $region_width / 2)}]
+  set right [expr {min([$core xMax], $left + $region_width)}]
+  if {[$pin yMin] < [$core yMin]} {
+    set bottom [$core yMin]
+    set top [expr {$bottom + $region_height}]
+  } else {
+    set top [$core yMax]
+    set bottom [expr {$top - $region_height}]
+  }
+  set region [odb::dbRegion_create $block ${port}_sync]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $left $bottom $right $top
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  if {!$members} {
+    error "no cell matches $pattern"
+  }
+}
+
+# first placement, then chains stitched by place, one clock to a chain
+global_placement -timing_driven -density $place_density -random_seed 1
+dict for {clock ports} $scan_chains {
+  stitch_clock_chains $clock $ports $scan_strip_height
+}
+global_connect
+estimate_parasitics -placement
+
+# ports, limits, setup
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_stage 3_place
+save_stage 3_place
+write_verilog -remove_cells {TAPCELL*} $build_dir/3_place.v
+
+check_macros
+check_supplies
+check_constraints

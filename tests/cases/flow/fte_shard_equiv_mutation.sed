@@ -1,1 +1,0 @@
-0,/^ *XNOR2x2_ASAP7_75t_R /s//  XOR2x2_ASAP7_75t_R /
