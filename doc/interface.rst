@@ -99,7 +99,7 @@ significant byte first. For the key 0x0706050403020100 the byte stream is
 16-bit hash that is stored with the entry.
 
 Each shard holds up to 256 buckets of four slots and a stash of ``STASH_DEPTH``
-entries (8). A shard at level ``L`` (4 to 8) with split pointer ``P`` (``P`` less
+entries (12 in this design, chosen from the first synthesis). A shard at level ``L`` (4 to 8) with split pointer ``P`` (``P`` less
 than 2^L) uses ``2^L + P`` buckets. Hash ``h`` maps to bucket ``b = h mod 2^L``,
 or to ``h mod 2^(L+1)`` when ``b < P``.
 

@@ -14,7 +14,7 @@ import argparse
 import sys
 
 POLY_REFLECTED = 0x82F63B78
-STASH_DEPTH = 8
+STASH_DEPTH = 12
 BUCKETS_MAX = 256
 SLOTS = 4
 LEVEL_MIN = 4
@@ -462,8 +462,8 @@ def selftest(bad=False):
     _expect("bucket L8", bucket_at(0x1234, 256), 0x34, failures)
     _expect("state 255", state_of(255), (7, 127), failures)
 
-    # table: fill one bucket and the stash, then FULL
-    engine = Engine()
+    # table: fill one bucket and an eight-entry stash, then FULL
+    engine = Engine(stash_depth=8)
     engine.config = 0x0004
     engine.core_reset()
     keys = _keys_in_bucket(0, 0, 16, 14)

@@ -1,5 +1,5 @@
 module fte_shard #(
-  parameter int STASH_DEPTH = 8
+  parameter int STASH_DEPTH = 12
 ) (
   input  logic        req_valid,
   output logic        req_credit,
