@@ -16,6 +16,12 @@ foreach vt {LVT RVT} {
 # macros last, their views are in ns
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram7_256x32.lib
+# views of hardened blocks, at a level above them
+if {[info exists ::env(SYNTH_BLOCK_LIBS)]} {
+  foreach view $::env(SYNTH_BLOCK_LIBS) {
+    read_liberty $view
+  }
+}
 
 # cells kept out of the netlist
 # DFFHQx4 has no scan twin; the layout swaps DFFHQN for SDFH after the floorplan
@@ -28,6 +34,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 # a constant output gets a tie cell of its own, which scan stitching replaces
 set_tie_cells -per_port
 
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    read_rtl -blackbox $module
+  }
+}
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 set_reset_inputs $::env(SYNTH_RESETS)
 
