@@ -27,3 +27,7 @@ write_verilog -remove_cells {TAPCELL*} $build_dir/3_place.v
 check_constraints
 check_macros
 check_supplies
+
+# congestion at placement, on a copy of the routes that is not saved
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -allow_congestion -congestion_report_file $build_dir/3_place.congestion.rpt
