@@ -27,3 +27,22 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# the shard's own port budgets: every boundary signal is registered on both
+# sides, so a spine crossing has the cycle less these delays (the Jerboa-FTE
+# plan, Budgets)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.455]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
