@@ -4,6 +4,7 @@ PYTHON ?= python3
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/checks.mk
 
 .PHONY: help cases model-selftest model lock bench-signoff early ci signoff
 
