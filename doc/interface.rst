@@ -135,11 +135,12 @@ the current copy of ``P``. LOOKUP, INSERT and UPDATE of ``P`` act on the buffer.
 A DELETE of ``P`` acts on the memory copy only. Its status and value are those of
 the memory copy, which may be older than the buffer: a key inserted into the
 buffer is a MISS, and a key updated there returns its value before the update.
-When it meets an entry that is also in the buffer it returns DELETED, and the
-entry is present again once the mover has written the bucket back. The live entry
-count still falls by one. This
-is the behaviour of the frozen design. The late change makes such a DELETE clear
-the buffer entry as well.
+A DELETE that finds its entry in the memory copy returns DELETED and lowers the
+live entry count by one, but the entry stays in the buffer. Later operations of
+``P`` during the split find it there at once, and the mover writes it back. This
+is the behaviour of the frozen design. The late change makes such a DELETE act
+on the buffer like the other operations: it takes its status and value from the
+buffer and clears the buffer entry.
 
 Latency and throughput
 ----------------------

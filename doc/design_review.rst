@@ -1,0 +1,96 @@
+Jerboa-FTE design review
+========================
+
+The plan was reviewed twice against the requirements by reviewers who had no
+part in it, each working concrete cases through it. Every fault below was shown
+with its failing case and accepted, and the Jerboa-FTE plan carries each fix.
+R1 to R10 come from the review of the first plan and S1 to S5 from the review
+of the fixed plan. A covering run is named as a testbench run
+(``+test=NAME``), a model run of ``model/murphi/run_models.sh``, an RTL
+assertion or a layout check. A row that names a run states what must show the
+fix, and the run records say whether it did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An INSERT of bucket 5 leaves INDEX on edge t and writes on t+4. A LOOKUP of bucket 33 leaving INDEX on t+3 reads on t+4 from the same single-port macros, so the read or the write is wrong, about once every 30 cycles a shard.
+     - critical
+     - A writer reserves its WRITE edge as it leaves INDEX, and INDEX issues nothing whose READ lands on a reserved edge.
+     - bench run +test=collide; an RTL assertion that no macro sees a read and a write on one edge; model runs ``pipeline_eco`` and ``pipeline_fault1``
+   * - R2
+     - At L = 2 and P = 1 the mover splits bucket 1 into 1 and 5. A LOOKUP of a key bound for 5 computes bucket 1 before P advances and reads it after the move, so a present key is reported missing. An INSERT that passes INDEX just before the mover's read is missed by the buffer and overwritten by the write-back.
+     - critical
+     - The mover obeys the bucket hold. Its read waits for older writers of P, from its first write pass it holds P and P + 2^L, P advances as the last write pass leaves INDEX, and waiting operations recompute their bucket.
+     - bench run +test=split; model runs ``pipeline_eco``, ``messages_eco``, ``pipeline_fault2``, ``pipeline_fault3`` and ``pipeline_fault4``
+   * - R3
+     - With ``rspN_ready`` registered behind its pin, the egress register cannot know whether its response was taken, so it can send one response every two cycles (1.0 operations a cycle for the engine). A registered AHB-Lite input path cannot give an IDLE transfer a zero-wait OKAY.
+     - high
+     - ``rspN_ready`` enables the egress register through logic (about 517 ps available). The AHB-Lite address-phase inputs decode into the data-phase registers.
+     - bench runs +test=workload (at least 1.6 operations a cycle with ready high), +test=backpressure (random ``rspN_ready``, no loss or duplicate) and +test=ahb (IDLE, back-to-back and waited transfers)
+   * - R4
+     - With ``rsp0_ready`` low, shard s fills. Lane 1 accepts DELETE K in cycle c and lane 0 INSERT K in c+1. When the queue frees an entry, "lane 0 first" admits the INSERT before the older DELETE, so K ends absent. Lane 1 can also starve.
+     - high
+     - Operations enter a shard queue in acceptance order. Lane 0 goes first only between operations accepted in the same cycle.
+     - bench run +test=backpressure, same-key operations alternating between lanes, checked against acceptance order
+   * - R5
+     - Ready registered in the shard and again in the spine lets four requests arrive after the shard stops, and a two-entry buffer drops one when two operations of one bucket meet a busy queue.
+     - high
+     - Both shard boundary paths use credits. The shard's input buffer has four entries and returns a one-cycle credit pulse as each entry leaves.
+     - RTL assertions that no credit counter underflows or overflows and no buffer overflows; bench run +test=collide, same-bucket bursts while the shard stalls
+   * - R6
+     - Register groups behind clock gates enabled only by their write enable see no edge during a synchronous reset. After a core reset alone a stale stash entry still answers a LOOKUP, and after power-up the configuration is unknown.
+     - high
+     - Every clock gate's enable is ORed with its domain's reset. The post-reset clear also empties the stash and the mover buffer.
+     - bench run +test=resets (core reset alone in mid-traffic with the stash and mover buffer full, then LOOKUPs of their keys); four-state simulation with no control output unknown after reset
+   * - R7
+     - Every operation held its bucket from INDEX to WRITE. At a small level or with one hot key each shard serializes to one operation in four cycles, 1.0 for the engine against 1.6.
+     - medium
+     - Only writers hold a bucket. The start level is 4 to 8, and the throughput run starts at level 4.
+     - bench run +test=workload from level 4 with the mover running; hot-key LOOKUPs in +test=collide
+   * - R8
+     - A counter read while the core is held in reset stalls the AHB-Lite bus for as long as the reset lasts. A core reset between the acknowledge and the ``hclk`` sample tears the value.
+     - medium
+     - The ``hclk`` side keeps a synchronized copy of the core's ready state. A read while it is low, or pending when it falls, gets the ERROR response. The core's holding register has no reset.
+     - bench run +test=resets, a counter read during a core reset and a core reset in each cycle of a read transfer
+   * - R9
+     - With a toggle handshake, the configuration after a reset of one domain depends on whether the number of earlier writes was odd or even.
+     - medium
+     - Four-phase handshakes. The ``hclk`` side sends the whole configuration after each write and after its own reset, and the core requests it after its reset and accepts nothing until it arrives.
+     - bench run +test=config, each domain reset alone after one and after two CONFIG writes, then readback and shard behaviour
+   * - R10
+     - 94 x 188 um holds 3,200 um2 of cells and 5,969 um2 of macros at 51.9%, not 54%. Scan flip-flops (1.3 points) and the stash depth (1.4 points for four entries) move the figure after the outline is fixed.
+     - medium
+     - Utilization is measured on the routed shard without fill, and the outline is chosen from the first full pass and joins the limits at RTL freeze. The die is 2W + 30 by 25 + 2H + 12 + 15.
+     - the floorplan check script on the routed shard; the die area added to the limits at RTL freeze
+   * - S1
+     - Lane 0 is blocked at the crossbar behind a full shard queue while lane 1's younger LOOKUP of the same key goes straight into another shard's queue, so it overtakes the older operation on the other lane.
+     - high
+     - The spine records acceptance order across both lanes. An operation enters its shard queue only when every operation accepted in an earlier cycle has entered its own or enters in the same cycle.
+     - bench run +test=backpressure (one key alternating between lanes under back-pressure); bench run +test=workload (throughput measured again with the rule)
+   * - S2
+     - A reset of ``hclk`` alone during the configuration handshake lets the core capture a torn start level (0000 or 1100).
+     - high
+     - The configuration is sent from an ``hclk`` holding register without reset, loaded only while request and acknowledge are both low. Its load, and any clock gate forced open by reset, is blocked during reset.
+     - bench run +test=config
+   * - S3
+     - The first AHB-Lite write after ``hresetn`` rises is lost, because the data-phase registers are still in synchronous reset.
+     - high
+     - The address-phase capture is cleared only while the ``hresetn`` port is low (its release is synchronous to ``hclk``), and ``ahb_hreadyout`` is held low for a captured transfer until the internal reset ends.
+     - bench run +test=resets, an access in the first cycle after each reset
+   * - S4
+     - The shard interface could not report the end of its clear or the arrival of the configuration, so the spine could raise ``reqN_ready`` 200 ns early.
+     - high
+     - The shard has a ``cfg_valid`` input and a registered ``shard_ready`` output, loads the level and starts its clear on ``cfg_valid``, and the spine accepts requests when all four are ready. Credits start at four without initial pulses.
+     - bench run +test=resets
+   * - S5
+     - The top's IR-drop check has no load for the four shards. The top's locked limits have no power entry, and the only figure, 17.5 mW, leaves out the shard's cells.
+     - medium
+     - The top's sign-off configuration gives each shard instance the routed shard's total power under the sustained workload at its M6 pins (``macro_mw.fte_shard``, measured, updated after the ECO).
+     - open until the shard is routed and measured; then the top's IR-drop check

@@ -1,0 +1,596 @@
+Jerboa-FTE plan
+===============
+
+Jerboa-FTE keeps the flow table of one 200G port pair of the SmartNIC, and the
+chip carries two of them. It takes LOOKUP, INSERT, UPDATE and DELETE operations
+on two request lanes, hashes each key with CRC-32C and sends it to one of four
+shards. A shard holds a linear-hashing table of up to 256 buckets of four slots
+in SRAM macros, an overflow stash in flip-flops and a mover that splits buckets
+as the table fills. Responses leave on two lanes. A 32-bit AHB-Lite slave on
+the fabric clock holds the configuration and reads the counters. The engine is
+built in ASAP7 with a 1.1 GHz core clock.
+
+Ports, registers, opcodes, status codes, counters, reset lengths and the pin
+order are specified in :doc:`interface` (Jerboa-FTE interface) and are not
+repeated here. This plan gives the structure behind them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cell estimate
+     - Macros
+   * - Shard partition
+     - ``fte_shard``
+     - ``u_shard0`` to ``u_shard3`` in ``fte_top``
+     - 24,000
+     - 4 ``fakeram_256x128``, 1 ``fakeram7_256x32``
+   * - Top
+     - ``fte_top``
+     -
+     - 16,000 in the spine and bands
+     - the four shards
+
+The shard is hardened once and placed four times, so the engine holds 20 SRAM
+macros. The estimate was about 112,000 cells; synthesis gives about 62,000
+before scan, clock tree and repair. The sign-off configurations are
+``signoff/fte_shard.toml`` and ``signoff/fte_top.toml``, each with its locked
+limits. The stash depth (``STASH_DEPTH``, 4 to 12) sizes the shard. The first synthesis
+gave 10,833 cells at depth 8 and 11,699 at 12, so the depth is 12, the nearest to
+the estimate of 24,000 (run record: First synthesis and the stash depth).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic
+   * - ``core_clk``
+     - 909 ps (1.1 GHz)
+     - lanes, hash, crossbar, queues, merge, shards, counters
+   * - ``hclk``
+     - 2.0 ns (500 MHz)
+     - AHB-Lite slave, configuration and counter-read registers
+
+The clocks are asynchronous to each other. Setup is signed off at SS (0.63 V,
+100 C) and hold at SS and FF, with 5% OCV and an uncertainty of 27 ps for setup
+and 8 ps for hold on both clocks. In mode ``func``, ``scan_en`` and
+``scan_mode`` are 0. In mode ``shift`` both are 1 and both clocks run at
+10 ns (100 MHz), and every port that has a delay gets 4.0 ns each way.
+
+Resets
+------
+
+Each domain has an active-low reset (``core_rst_n``, ``hresetn``), asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain. ASAP7 has no scan flip-flop with an asynchronous reset, so every other
+register takes the synchronized reset as a synchronous input, and every clock
+gate's enable is ORed with its domain's reset so that a synchronous reset sees
+clock edges. In ``scan_mode`` the reset port bypasses the synchronizer. The
+shards receive a registered copy of the core reset from the spine (two edges
+behind the synchronizer).
+
+The effect of each reset alone and the minimum lengths (8 ``core_clk`` cycles
+and 4 ``hclk`` cycles, clocks running) are given in the interface
+specification. After a core reset each shard clears its metadata, stash and
+mover buffer (see `Post-reset clear`_) before it raises ``shard_ready``, and
+``reqN_ready`` rises only when all four shards are ready. No port accepts a
+transfer while the logic behind it is in reset or clearing.
+
+Hash and linear hashing
+-----------------------
+
+The hash is CRC-32C over the eight key bytes, least significant byte first,
+computed in the south band, one unit per lane. ``crc[1:0]`` selects the shard
+and ``h = crc[17:2]`` is stored with the entry, so a split moves entries
+without hashing again. A shard at level ``L`` with split pointer ``P`` maps
+``h`` to ``b = h mod 2^L``, or to ``h mod 2^(L+1)`` when ``b < P``. The level
+starts at the configured start level (4 to 8) and rises to 8, where all 256
+buckets are in use and the mover stops. Stash entries are found by key from
+any bucket and stay where they are when a bucket splits.
+
+Shard pipeline
+--------------
+
+.. list-table:: Stages, with the edge of a LOOKUP counted from acceptance at the top
+   :header-rows: 1
+
+   * - Stage
+     - Edge
+     - Place
+     - Work
+   * - ACCEPT
+     - 4
+     - pin edge
+     - input register and four-entry credit buffer
+   * - INDEX
+     - 5
+     - control region
+     - bucket from the current ``L`` and ``P``, bucket hold check, edge reservation, response credit, arbitration with the mover, address register beside the macros
+   * - READ
+     - 6
+     - macros
+     - all five macros read the bucket
+   * - COMPARE
+     - 7
+     - datapath channel
+     - four key compares, stash and mover-buffer compares, slot select, compare register
+   * - DECIDE
+     - 8
+     - datapath channel
+     - outcome and status, write-back data, stash and mover-buffer update, response register
+   * - WRITE
+     - 9
+     - macros
+     - a writer writes one slot macro and the meta macro
+   * - RETURN
+     - 9
+     - pin edge
+     - response output register
+
+A pass that leaves INDEX on edge ``t`` reads on ``t+1`` and, if it writes,
+writes on ``t+4``, the edge that also loads RETURN. The 512-bit read stays in
+the datapath channel, and only the request (143 bits) and the response
+(64 bits) cross the shard, each in a cycle of its own.
+
+.. list-table:: LOOKUP latency without contention, edges after the accepting edge
+   :header-rows: 1
+
+   * - Edge
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - Register
+     - hash
+     - shard queue
+     - spine send
+     - ACCEPT
+     - INDEX
+     - READ
+     - COMPARE
+     - DECIDE
+     - RETURN
+     - response queue
+     - egress
+
+The specification allows 13 edges, which leaves two for registers that layout
+may still need.
+
+Bucket hold
+~~~~~~~~~~~
+
+Writers (INSERT, UPDATE, DELETE and the mover's write passes) hold their
+bucket from INDEX until their WRITE edge. Every pass waits in INDEX while an
+older writer holds its bucket, and computes its bucket again from the current
+``L`` and ``P`` in every cycle that it waits. A pass may leave INDEX on the
+WRITE edge of the writer it waited for. LOOKUPs hold nothing, so a hot key or a
+small table does not serialize reads. The stash and the mover buffer are
+updated in DECIDE, and the hold keeps every later pass of the same key behind
+that update.
+
+WRITE-edge reservation
+~~~~~~~~~~~~~~~~~~~~~~
+
+The macros have one port, so a read and a write must never fall on one edge.
+A writer that writes the macros reserves its WRITE edge when it leaves INDEX,
+and INDEX issues no pass whose READ would land on a reserved edge. Without the
+rule an INSERT leaving INDEX on ``t`` and a LOOKUP of another bucket leaving on
+``t+3`` meet on edge ``t+4``. A LOOKUP therefore costs one macro cycle and a
+writer two. An operation that acts on the mover buffer neither reads nor
+writes the macros and reserves nothing.
+
+Response credits
+~~~~~~~~~~~~~~~~
+
+Nothing after INDEX can stall, because a writer's WRITE edge is fixed when it
+leaves INDEX. INDEX therefore issues an operation only when the shard holds a
+response credit for the operation's lane, and spends it there. Each lane has
+four credits after a core reset, the depth of the spine's response queue.
+
+Mover
+~~~~~
+
+When enabled, the mover starts a split once the live entry count exceeds
+``CONFIG.LOAD`` times the buckets in use. It takes an INDEX slot that no
+operation can use, or one in eight cycles under full load, and obeys the
+bucket hold.
+
+#. The read pass waits for older writers of ``P`` and loads the four slots and
+   the meta word into the mover buffer on its COMPARE edge. Operations of
+   ``P`` wait from the read pass until the buffer is loaded.
+#. Until the first write pass leaves INDEX, the buffer is the current copy of
+   bucket ``P``. LOOKUPs, INSERTs and UPDATEs of ``P`` act on the buffer. In
+   the frozen design a DELETE of ``P`` acts on the memory copy only (see
+   `Late change`_).
+#. The first write pass waits for the buffer to be loaded and for older
+   writers of ``P`` and ``P + 2^L``. From then on the mover holds both
+   buckets. The two write passes issue back to back and send each entry, in
+   its own slot number, to ``P`` or ``P + 2^L`` by bit ``L`` of its stored
+   hash. They write the split record ``L + 1`` into both meta words.
+#. ``P`` advances as the second write pass leaves INDEX, and ``L`` rises when
+   ``P`` reaches ``2^L``. Operations waiting for either bucket recompute their
+   bucket with the new ``P``.
+#. The mover starts no new split until its second write pass has written,
+   because the write passes take their data from the buffer.
+
+Post-reset clear
+~~~~~~~~~~~~~~~~
+
+The shard loads the start level and starts its clear on the first edge on
+which it sees ``cfg_valid`` high after a reset. The clear writes the meta word
+of each of the 256 buckets (valid bits and ages zero, split record the start
+level) in 256 cycles, and the stash and the mover buffer are emptied. The shard
+then raises the registered ``shard_ready``.
+
+Model of the pipeline and the mover
+-----------------------------------
+
+The rules between the pipeline and the mover are model-checked in Murphi.
+``model/murphi/run_models.sh``
+(``make model``, outside CI) builds and runs every model with a limit of five
+minutes and 4 threads, and writes its results to ``build/model/results.txt``.
+``shard_pipeline.m`` is the pipeline cycle by cycle, with INDEX, the bucket
+hold, the reservation table, the stash, the mover buffer, both write passes,
+the advance of ``P`` and the delete of the late change as a constant.
+``shard_messages.m`` has the same units exchanging messages with any delay, and
+a message that a unit's state does not expect is an error. Both check
+ownership (one writer per bucket, no read and write on one macro edge, the
+buffer written only while it is the current copy), data (each response equals
+that of a sequential table applied in acceptance order, and at rest the table
+holds each present key exactly once, in its own bucket or the stash), order
+(responses in acceptance order), the split record against the level the index
+used, and deadlock (no stuck state, and from every state all operations can
+complete and the mover can finish).
+
+.. list-table:: Model runs (``run_models.sh``, last run)
+   :header-rows: 1
+
+   * - Run
+     - Size and switch
+     - States
+     - Seconds
+     - Result
+   * - ``pipeline_eco``
+     - 2 keys, 2 slots, stash 1, buckets 0 to 3, level 1 to 2, 2 operations in flight, late change
+     - 2,978,146
+     - 75
+     - no error
+   * - ``pipeline_eco_stash``
+     - as above with 1 slot, so the stash is used
+     - 1,946,750
+     - 49
+     - no error
+   * - ``pipeline_eco_no_load_hold``
+     - as ``pipeline_eco`` without the wait for the buffer load
+     - 2,915,373
+     - 73
+     - no error
+   * - ``pipeline_frozen``
+     - as ``pipeline_eco``, frozen delete
+     - 407,595
+     - 9
+     - data property fails, as expected
+   * - ``pipeline_frozen_all``
+     - frozen delete, every error collected
+     - 3,204,454
+     - 22
+     - 213,384 errors, all of the data property
+   * - ``messages_eco``
+     - 2 keys, 2 slots, stash 1, buckets 0 and 1, level 0 to 1, late change
+     - 6,350,937
+     - 119
+     - no error
+   * - ``messages_frozen_all``
+     - frozen delete, every error collected
+     - 5,120,895
+     - 23
+     - 212,272 errors, all of the data property
+
+The figures are those of the last run recorded in ``model/murphi/README.rst``,
+which also lists the fault runs that show each check failing once, the
+counterexamples with the testbench cases that cover them, and the decisions
+taken in writing the models. The models leave out the spine, response
+back-pressure, ages, counters, the load trigger (the mover starts at any
+time), FULL (the sizes never fill a bucket and the stash), resets and the
+clear, stash depths above one and levels above 2. Three keys with two slots
+did not finish within five minutes and are not run.
+
+The models found that the frozen DELETE loses more than the entry that it
+meets in the buffer. A DELETE of a key that was inserted into the buffer
+during the split returns MISS although the key is present, and an entry that a
+DELETE removed from the memory copy is found again at once by every later
+operation of the split, not only after the write-back. Reasoning from the
+first case (not run as a case of its own), a DELETE of a key updated in the
+buffer returns the older value. A DELETE that clears the matching buffer entry
+but keeps its status from the memory copy still returns MISS. The late change
+therefore makes a DELETE of ``P`` act on the buffer as the other operations
+do, taking its status and value from the buffer.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances per shard
+     - Size (um)
+     - Power
+   * - ``fakeram_256x128``
+     - slot0 to slot3, behind ``fte_sram_slot``
+     - 16.72 x 84.0
+     - 4 mW
+   * - ``fakeram7_256x32``
+     - meta, behind ``fte_sram_meta``
+     - 8.36 x 42.0
+     - 1.5 mW
+
+All five macros of a shard share one address. A LOOKUP reads all five, and an
+INSERT, UPDATE or DELETE writes one slot macro and the meta macro.
+
+.. list-table:: Words
+   :header-rows: 1
+
+   * - Macro
+     - Bits
+     - Field
+   * - slot
+     - [63:0]
+     - key
+   * - slot
+     - [111:64]
+     - value
+   * - slot
+     - [127:112]
+     - stored hash ``crc[17:2]``
+   * - meta
+     - [3:0]
+     - valid bit of slot 0 to 3
+   * - meta
+     - [11:4]
+     - age of slot ``i`` in bits [5+2i:4+2i]
+   * - meta
+     - [15:12]
+     - split record, the level at which the bucket's entries were last placed
+   * - meta
+     - [31:16]
+     - zero
+
+The kit's behavioural model ORs write data into the array, so the project
+keeps its own macro models with the testbench. The macros have a typical
+Liberty view only. Paths through them carry a 10% derate, and every figure
+that rests on them (read data 218 ps after the clock at TT, 240 ps derated,
+setup and hold 50 ps, the power figures above) is an estimate.
+
+Spine
+-----
+
+The south band holds, for each lane, the ingress register with its registered
+``reqN_ready`` and a two-entry skid buffer behind it, a CRC-32C unit, and the
+egress register. ``rspN_ready`` enables the egress register through logic,
+because a registered ready would allow one response every two cycles.
+
+The spine holds the 2x4 crossbar with one four-entry queue per shard that
+takes an operation from each lane in one cycle. Operations enter the shard
+queues in acceptance order across both lanes. An operation enters its queue
+only when every operation accepted in an earlier cycle has entered its own or
+enters in the same cycle, and two operations of the same cycle go lane 0
+first. The spine sends to a shard while it holds a request credit (four after
+a core reset, returned by ``req_credit`` pulses) and all four shards are
+ready. Each shard has a four-entry response queue per lane, which returns
+``rsp_credit`` as it frees an entry, and each response lane has a round-robin
+merge over the four shards. A response returns on the lane that carried its
+request.
+
+The north end holds the AHB-Lite slave, CONFIG, COUNTER_SELECT and the counter
+read path. The address-phase inputs decode straight into the data-phase
+registers, so that an IDLE transfer gets a zero-wait OKAY. The address-phase
+capture is cleared only while the ``hresetn`` port is low, and
+``ahb_hreadyout`` stays low for a captured transfer until the internal reset
+has ended.
+
+Configuration and counter values cross the clocks by four-phase request and
+acknowledge handshakes with two-stage synchronizers, which recover from a
+reset of either side alone. The ``hclk`` side sends the whole configuration
+from a holding register without reset after every CONFIG write and after its
+own reset. The holding register loads only while request and acknowledge are
+both low, and neither its load nor a clock gate forced open by reset acts
+during reset. After a core reset the core requests the configuration, drives
+``cfg_valid`` to the shards once it has arrived, and accepts no operation
+until then. The ``hclk`` side keeps a synchronized copy of the core's ready
+state. A counter read while it is low, or pending when it falls, ends with the
+ERROR response, and the core's holding register for the value has no reset.
+Synchronizers, clock gates and SRAMs are instantiated only through wrappers
+(``fte_sync``, ``fte_reset_sync``, ``fte_clock_gate``, ``fte_sram_slot``,
+``fte_sram_meta``).
+
+Clock gating and scan
+---------------------
+
+Clock gates (ICGx1, test enable from ``scan_en``) sit on register groups with a
+common enable: queue entries, stash entries, the mover buffer and the
+configuration registers. Scan uses mux-D flip-flops, swapped in after the
+floorplan and stitched by location after the first global placement. No chain
+mixes clocks, and the first stages of reset synchronizers are not scanned.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Top bits
+     - Chains
+     - Clock
+   * - ``scan_in[4s+3:4s]``, ``scan_out[4s+3:4s]``
+     - the four chains of shard s, on its own ``scan_in[3:0]`` and ``scan_out[3:0]``
+     - ``core_clk``
+   * - 16 to 18
+     - spine core chains
+     - ``core_clk``
+   * - 19
+     - spine chain
+     - ``hclk``
+
+Floorplan
+---------
+
+Utilization counts standard cells (clock tree and repair buffers included),
+taps and macros over the core area, as ``report_design_area`` does, and is
+measured on the routed shard without fill.
+
+The shard is a rectangle twice as tall as it is wide, with every pin on the
+west edge on M4 and M6, in the spine's field order from south to north:
+response, counters, clock, reset and scan, configuration, request. Slot2 and
+slot3 stand in a column flush with the east edge (R0, pins facing west), and
+slot0 and slot1 in a second column (MY, pins facing east), with a datapath
+channel of 18 um between the pin edges. The meta macro stands west of the
+second column, centred, pins facing west. The channel holds the compares, slot
+select, stash, mover buffer and write-back data. The control region between
+the macros and the pin edge holds the credit buffer, INDEX, the hold
+scoreboard, mover control, counters and response registers. The shard routes
+on M1 to M6.
+
+At the top the east copies (``u_shard2`` south-east, ``u_shard3`` north-east)
+are placed R0 with the spine to their west, and the west copies (``u_shard0``,
+``u_shard1``) are placed MY, so the pin order is the same for all four. Shard s
+serves ``crc[1:0] = s``. The channel between the two shards of one side is at
+most 12 um, the spine about 30 um wide, the south band 25 um and the north
+band 15 um. For a shard of ``W x H`` the die is ``2W + 30`` wide and
+``25 + 2H + 12 + 15`` tall. The request and response lanes share the south
+edge in the parser's pin order, and AHB-Lite and scan enter on the north edge.
+The top routes signals on M1 to M7.
+
+The shard outline is chosen from the first full pass, because scan flip-flops,
+the stash depth and repair all move the cell area, and joins the locked limits
+at RTL freeze, which has not been reached.
+
+Power
+-----
+
+The shard has M1 and M2 followpin rails, M5 and M6 straps and its power pins
+on M6. Its macros connect on M4 to the M5 straps. The top repeats the rails and
+straps in the spine and the bands, and an M8 and M9 mesh covers the die. The
+mesh reaches the shards' M6 pins through M7 vias and is fed at bump points on
+M9, 50 um apart for each rail. The static IR-drop budget of 3% per rail is
+split into 1% for the shard and 2% for the top, because their drops add. The
+macros draw 17.5 mW a shard. The top's check loads each shard instance with
+the routed shard's total power under the sustained workload, measured at its
+M6 pins.
+
+Budgets
+-------
+
+Core cycle
+~~~~~~~~~~
+
+The cycle at SS is 909 ps less 27 ps of uncertainty, 882 ps. The compare
+register path takes the SRAM read (240 ps derated), the four key compares and
+the slot select (about 400 ps) and wire and derate (about 150 ps), 790 ps,
+which leaves about 90 ps. It holds only with that logic in the channel beside
+the macro pins.
+
+Index path
+~~~~~~~~~~
+
+INDEX compares ``h mod 2^L`` with ``P`` (8 bits), selects the bucket, and
+drives about 60 um of wire to the address register beside the macros, in one
+cycle.
+
+Throughput
+~~~~~~~~~~
+
+The engine must sustain 1.6 operations per cycle, 0.4 per shard with the hash
+spreading keys evenly. With 20% INSERTs and the rest taken as LOOKUPs, an
+operation uses 0.8 x 1 + 0.2 x 2 = 1.2 macro cycles, 0.48 per cycle. At the
+reset LOAD of 2 entries a bucket, the mover splits once per two INSERTs,
+0.04 times a cycle, and each split takes three macro cycles, 0.12 per cycle.
+The macros are therefore busy about 0.6 of the cycles, and INDEX issues about
+0.52 passes a cycle. The rest covers bucket holds, which the throughput run
+keeps small by starting at level 4 (16 buckets), and the reserved edges.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The macros cover 4 x 16.72 x 84.0 + 8.36 x 42.0 = 5,969 um2 a shard. With
+about 3,200 um2 of cells the shard holds 9,169 um2, so 54% utilization needs a
+core of 16,980 um2, and a 2:1 rectangle of that area is about 92 x 184 um. The
+slot columns are 168 um tall, and the two columns, the channel and the meta
+macro take about 62 um of the width, which leaves about 28 um for the control
+region. The die is then 2 x 92 + 30 = 214 um wide and
+25 + 2 x 184 + 12 + 15 = 420 um tall. At 94 x 188 um the same content would
+reach only 51.9%, and scan flip-flops (about 1.3 points) and each four stash
+entries (about 1.4 points) move the figure after the outline is drawn.
+
+Shard pins
+~~~~~~~~~~
+
+The shard has 267 signal pins: request 143, response 65, configuration 10,
+counters 37, and clock, reset and scan 12. On a 184 um edge that is one pin per
+0.69 um on two layers, well above the M4 and M6 track pitches, so the edge is
+limited by the wiring into the control region rather than by pin sites.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every shard boundary signal is registered on both sides, so one crossing is a
+register in the spine, the wire through the spine and the channel, and a
+register in the shard, in one cycle. Outside the shard a crossing takes about
+60 ps of clock to output, up to 45 um of buffered wire (about 120 ps), 30 ps of
+setup and up to 150 ps between the spine's clock latency and the shard's.
+Shard inputs are therefore budgeted to arrive 410 ps after the edge and shard
+outputs to be required 455 ps before it, which leaves more than 400 ps inside
+the shard in both directions, where the port registers stand at the pin edge.
+The top's ports carry the specification's budgets (request inputs 365 ps,
+``reqN_ready`` 410 ps, response outputs 410 ps, ``rspN_ready`` 365 ps, AHB-Lite
+1.1 ns). ``rspN_ready`` has about 517 ps to the egress register's enable.
+Port registers' clock latency must stay under about 330 ps for the 410 ps
+output budgets.
+
+Other figures
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Plan
+   * - Lookup latency
+     - 13 edges
+     - 11
+   * - Static IR drop
+     - 3% per rail
+     - 1% shard, 2% top
+   * - SLVT cells
+     - 25% of cells
+     - synthesis and repair with LVT and RVT first
+   * - Hold into the SRAMs at FF
+     - met
+     - 15 to 25 ps of delay on about 550 flip-flop-driven inputs a shard
+
+Late change
+-----------
+
+After closure, a DELETE of bucket ``P`` during a split acts on the mover buffer
+as LOOKUP, INSERT and UPDATE do: it compares the buffer, takes its status and
+value from the buffer and clears the matching entry. The change is a patch in
+``eco/`` that make applies to a copy of the shard RTL, and a script on the
+routed shard database that places the new cells beside the macros. It changes
+at most 3% of the shard's instances and keeps the outline, pins and macros.
+The frozen build stays reproducible. The ECO build has its own sign-off
+configuration with a ``[frozen]`` table, and all four placements, the top and
+flat timing sign off again.
