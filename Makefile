@@ -35,9 +35,9 @@ CI_JOBS ?= 8
 ci: model-selftest
 	mkdir -p $(CI_OUT)
 	! $(PYTHON) model/fte_model.py --selftest-bad > $(CI_OUT)/model-bad.log 2>&1
-	signoff run signoff/fte_shard.toml --only lock,design,bench,mutants --out $(CI_OUT)/fte_shard -j $(CI_JOBS)
-	signoff run signoff/fte_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/fte_top -j $(CI_JOBS)
-	$(MAKE) fte_shard-check-place fte_shard-equiv fte_shard-check-floorplan fte_shard-test-checks
+	signoff run signoff/fte_shard.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fte_shard -j $(CI_JOBS)
+	signoff run signoff/fte_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fte_top -j $(CI_JOBS)
+	$(MAKE) fte_shard-ci fte_shard-test-checks test-own-checks
 	signoff run signoff/fte_shard.toml --early build/fte_shard/3_place.def --out $(CI_OUT)/fte_shard.early -j $(CI_JOBS)
 	$(MAKE) fte_top-synth
 	signoff run signoff/fte_top.toml --early build/fte_top/1_synth.v --out $(CI_OUT)/fte_top.early -j $(CI_JOBS)
