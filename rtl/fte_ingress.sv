@@ -107,7 +107,17 @@ module fte_ingress (
     head_payload <= {first[123:0], crc[17:2]};
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) count <= 2'd2);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && count == 2'd2));
+  // assertions start once the registers have seen a reset, because a
+  // simulation may begin from any state
+  bit checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checking) count <= 2'd2);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checking) !(push && count == 2'd2));
 
 endmodule

@@ -79,11 +79,21 @@ module fte_req_queue (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) count <= 3'd4);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (push0 && !push1) |-> lane0_at_write);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (push1 && !push0) |-> !lane0_at_write);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (push0 && push1) |-> (lane0_at_write == !lane1_first));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && count == 3'd0));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) ({1'b0, count} + {3'd0, push0} + {3'd0, push1} - {3'd0, pop}) <= 4'd4);
+  // assertions start once the registers have seen a reset, because a
+  // simulation may begin from any state
+  bit checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checking) count <= 3'd4);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checking) (push0 && !push1) |-> lane0_at_write);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checking) (push1 && !push0) |-> !lane0_at_write);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checking) (push0 && push1) |-> (lane0_at_write == !lane1_first));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checking) !(pop && count == 3'd0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checking) ({1'b0, count} + {3'd0, push0} + {3'd0, push1} - {3'd0, pop}) <= 4'd4);
 
 endmodule

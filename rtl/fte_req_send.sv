@@ -64,8 +64,18 @@ module fte_req_send (
     req_hash <= queue_head[15:0];
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) credit <= 3'd4);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(credit == 3'd4 && credit_return && !pop));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(credit == 3'd0 && pop));
+  // assertions start once the registers have seen a reset, because a
+  // simulation may begin from any state
+  bit checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checking) credit <= 3'd4);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checking) !(credit == 3'd4 && credit_return && !pop));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checking) !(credit == 3'd0 && pop));
 
 endmodule

@@ -64,8 +64,18 @@ module fte_rsp_queue #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) count <= 3'd4);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && count == 3'd4 && !pop));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && count == 3'd0));
+  // assertions start once the registers have seen a reset, because a
+  // simulation may begin from any state
+  bit checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checking) count <= 3'd4);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checking) !(push && count == 3'd4 && !pop));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checking) !(pop && count == 3'd0));
 
 endmodule

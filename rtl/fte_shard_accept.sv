@@ -213,9 +213,19 @@ module fte_shard_accept (
     end
   end
 
-  head_select_matches: assert property (@(posedge clk) disable iff (reset !== 1'b0) (from_queue == (count != 3'd0)) && (!from_queue || (entry_select == (DEPTH'(1) << read_ptr))));
+  // assertions start once the registers have seen a reset, because a
+  // simulation may begin from any state
+  bit checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  head_select_matches: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking) (from_queue == (count != 3'd0)) && (!from_queue || (entry_select == (DEPTH'(1) << read_ptr))));
   // the spine holds four credits
-  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(in_valid && (count == 3'd4)));
-  no_request_before_ready: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(in_valid && !ready));
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking) !(in_valid && (count == 3'd4)));
+  no_request_before_ready: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking) !(in_valid && !ready));
 
 endmodule

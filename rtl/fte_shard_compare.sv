@@ -134,7 +134,17 @@ module fte_shard_compare #(
     s3_meta       <= meta;
   end
 
+  // assertions start once the registers have seen a reset, because a
+  // simulation may begin from any state
+  bit checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // the split record of every bucket read must agree with the index
-  split_record_agrees: assert property (@(posedge clk) disable iff (reset !== 1'b0) !fault);
+  split_record_agrees: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking) !fault);
 
 endmodule

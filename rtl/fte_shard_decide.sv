@@ -241,7 +241,17 @@ module fte_shard_decide #(
     resp_lane   <= s3_lane;
   end
 
+  // assertions start once the registers have seen a reset, because a
+  // simulation may begin from any state
+  bit checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // a key is held at most once
-  key_held_once: assert property (@(posedge clk) disable iff (reset !== 1'b0) !is_op || $onehot0({s3_slot_hit, s3_stash_hit}));
+  key_held_once: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking) !is_op || $onehot0({s3_slot_hit, s3_stash_hit}));
 
 endmodule

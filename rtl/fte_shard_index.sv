@@ -139,6 +139,16 @@ module fte_shard_index (
     end
   end
 
+  // assertions start once the registers have seen a reset, because a
+  // simulation may begin from any state
+  bit checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   for (genvar l = 0; l < 2; l++) begin : g_credit
     logic spend;
     assign spend = take && (head_lane == 1'(l));
@@ -149,8 +159,8 @@ module fte_shard_index (
         credit[l] <= credit[l] + {2'd0, credit_pulse[l]} - {2'd0, spend};
       end
     end
-    credit_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(credit_pulse[l] && !spend && (credit[l] == 3'd4)));
-    credit_no_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(spend && (credit[l] == 3'd0)));
+    credit_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking) !(credit_pulse[l] && !spend && (credit[l] == 3'd4)));
+    credit_no_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking) !(spend && (credit[l] == 3'd0)));
   end
 
   // read stage register
@@ -226,7 +236,7 @@ module fte_shard_index (
   end
 
   // one macro access an edge
-  no_read_on_write_edge: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(reserve[0] && read_issue));
-  no_issue_during_clear: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(clear_write && (take || mover_take)));
+  no_read_on_write_edge: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking) !(reserve[0] && read_issue));
+  no_issue_during_clear: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking) !(clear_write && (take || mover_take)));
 
 endmodule

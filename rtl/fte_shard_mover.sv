@@ -165,9 +165,19 @@ module fte_shard_mover (
   assign mask_low  = {mask_upper, 4'hf};
   assign mask_high = {mask_upper[2:0], 5'h1f};
 
+  // assertions start once the registers have seen a reset, because a
+  // simulation may begin from any state
+  bit checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // the index never refuses the second write pass
-  high_pass_issues: assert property (@(posedge clk) disable iff (reset !== 1'b0) !state[WRITE_HIGH] || take);
-  load_after_read: assert property (@(posedge clk) disable iff (reset !== 1'b0) !buffer_loaded || state[LOAD]);
-  state_one_hot: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(state));
+  high_pass_issues: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking) !state[WRITE_HIGH] || take);
+  load_after_read: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking) !buffer_loaded || state[LOAD]);
+  state_one_hot: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking) $onehot0(state));
 
 endmodule

@@ -46,3 +46,8 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the shard's reset arrives registered from the spine, whose synchronizer bypass serves scan mode, so nothing inside the shard depends on it; the port keeps the shard's scan interface as the plan gives it"
