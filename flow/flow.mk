@@ -52,7 +52,23 @@ $(call block_stage,$(1),clock,3_place.odb,4_cts)
 $(call block_stage,$(1),route,4_cts.odb,5_route)
 $(call block_stage,$(1),final,5_route.odb,6_final)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final
+# views for the top: the LEF and one Liberty view a corner, each corner in a
+# session of its own, from the routed layout
+$(1)_VIEW_CORNERS = slow typical fast
+$(1)_VIEWS = $(BUILD)/$(1)/$(1).lef $$(foreach corner,$$($(1)_VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$$(corner).lib)
+$(BUILD)/$(1)/views.sha: STAMP_FILES = $(BUILD)/$(1)/6_final.def flow/$(1)/abstract.tcl flow/$(1)/setup.tcl \
+  constraints/$(1).func.sdc $(FLOW_LIBRARY)
+$(BUILD)/$(1)/views.sha: FORCE | $(BUILD)/$(1)/6_final.odb
+	$$(write_stamp)
+$$($(1)_VIEWS) &: $(BUILD)/$(1)/views.sha
+	for corner in $$($(1)_VIEW_CORNERS); do \
+	  BUILD_DIR=$(BUILD)/$(1) ABSTRACT_SOURCE=6_final ABSTRACT_CORNER=$$$$corner ABSTRACT_DIR=$(BUILD)/$(1) \
+	  $$(PNR_RUN) -log $(BUILD)/$(1)/abstract_$$$$corner.log flow/$(1)/abstract.tcl > /dev/null \
+	  || { rm -f $$($(1)_VIEWS); tail -30 $(BUILD)/$(1)/abstract_$$$$corner.log; exit 1; }; \
+	done
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-abstract
+$(1)-abstract: $$($(1)_VIEWS)
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_3_scan.odb
 $(1)-place: $(BUILD)/$(1)/3_place.odb

@@ -19,6 +19,9 @@ OPENROAD_RUN = openroad -no_init -no_splash -threads $(PNR_THREADS) -exit
 # options of the router's own commands, read by the flow scripts from the environment
 # the tree builder spends skew on timing unless a limit is given
 export CTS_ARGS = -max_skew 25
+# The shard's scan chains run between gated and free branches, and every ps of
+# skew there costs hold buffers: its tree takes a tighter limit.
+export SHARD_CTS_ARGS = -max_skew 15
 
 # equivalence
 EQUIV = eqcheck

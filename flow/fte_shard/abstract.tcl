@@ -1,6 +1,11 @@
 source flow/fte_shard/setup.tcl
 
-set source_stage $::env(ABSTRACT_SOURCE)
+# the routed shard when it exists, else the stage that the caller names
+if {[file exists $build_dir/6_final.odb]} {
+  set source_stage 6_final
+} else {
+  set source_stage $::env(ABSTRACT_SOURCE)
+}
 set corner $::env(ABSTRACT_CORNER)
 set abstract_dir $::env(ABSTRACT_DIR)
 file mkdir $abstract_dir
@@ -10,7 +15,7 @@ file mkdir $abstract_dir
 # hides hold misses at the top, so each view is written in a run of its own.
 read_db $build_dir/$source_stage.odb
 set platform $::env(PLATFORM_DIR)
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 define_corners $corner
 foreach vt {LVT RVT} {
   foreach name [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
@@ -29,6 +34,9 @@ set_cell_limits
 # write_timing_model would count the port's driver into every arc (about
 # 25 ps), which makes hold at the top look better than flat timing
 set ::env(SDC_NO_DRIVER) 1
+if {$source_stage eq "6_final"} {
+  set ::clock_tree_built 1
+}
 read_constraints $sdc_file
 # A placed shard has no clock tree yet, so a trial tree is built in this
 # session and not saved. The view then carries an insertion delay that the
@@ -37,7 +45,9 @@ if {[string match {[23]_*} $source_stage]} {
   clock_tree_synthesis {*}$::env(CTS_ARGS)
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-} elseif {[string match {[56]_*} $source_stage]} {
+} elseif {$source_stage eq "6_final"} {
+  read_spef $build_dir/6_final.spef
+} elseif {[string match {[5]_*} $source_stage]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
 } else {

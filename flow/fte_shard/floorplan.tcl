@@ -41,7 +41,11 @@ set slot_height [microns [[[dict get $slots 0] getMaster] getHeight]]
 set meta_width [microns [[$meta getMaster] getWidth]]
 set meta_height [microns [[$meta getMaster] getHeight]]
 
-set column_bottom [expr {$core_bottom + ($core_top - $core_bottom - 2 * $slot_height) / 2}]
+# The lowest output pin of a slot macro lies 48 nm above its edge, too close to
+# an abutting macro below for the router to enter, so stacked slots stand apart.
+set stack_gap [expr {2 * $macro_halo}]
+set column_bottom [expr {$core_bottom + ($core_top - $core_bottom - 2 * $slot_height - $stack_gap) / 2}]
+set column_upper [expr {$column_bottom + $slot_height + $stack_gap}]
 set east_x [expr {$core_right - $slot_width}]
 set west_x [expr {$east_x - $channel_width - $slot_width}]
 # no row fits between the meta macro and the slot column
@@ -49,9 +53,9 @@ set meta_x [expr {$west_x - 2 * $macro_halo - $meta_width}]
 set meta_y [expr {($core_bottom + $core_top - $meta_height) / 2}]
 
 place_macro -macro_name [[dict get $slots 2] getName] -location [list $east_x $column_bottom] -orientation R0
-place_macro -macro_name [[dict get $slots 3] getName] -location [list $east_x [expr {$column_bottom + $slot_height}]] -orientation R0
+place_macro -macro_name [[dict get $slots 3] getName] -location [list $east_x $column_upper] -orientation R0
 place_macro -macro_name [[dict get $slots 0] getName] -location [list $west_x $column_bottom] -orientation MY
-place_macro -macro_name [[dict get $slots 1] getName] -location [list $west_x [expr {$column_bottom + $slot_height}]] -orientation MY
+place_macro -macro_name [[dict get $slots 1] getName] -location [list $west_x $column_upper] -orientation MY
 place_macro -macro_name [$meta getName] -location [list $meta_x $meta_y] -orientation R0
 foreach inst [concat [dict values $slots] $meta] {
   $inst setPlacementStatus FIRM

@@ -27,3 +27,7 @@ set scan_strip_height 4.32
 
 # placement
 set place_density 0.6
+
+# clock tree
+# the SRAMs' own clock buffers are fed this many levels above the nearest leaf
+set sram_clock_lead 2

@@ -83,3 +83,57 @@ proc check_supplies {} {
   }
   puts "supplies: every supply pin connected"
 }
+
+# clock latency of the registers at the ports, against the top's output budgets
+proc check_port_latency {limit} {
+  set clock_pins [get_fanin -to [all_outputs] -startpoints_only]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[llength [get_property $port clocks]] || [get_full_name $port] in {scan_en scan_mode}} continue
+    lappend inputs $port
+  }
+  foreach pin [get_fanout -from $inputs -endpoints_only] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_sequential] ne "" && [get_property $cell is_sequential]} {
+      lappend clock_pins {*}[get_pins -of_objects $cell -filter "is_clock"]
+    }
+  }
+  set latest 0
+  set earliest inf
+  set count 0
+  foreach pin $clock_pins {
+    if {[get_property $pin is_port] eq "1" || ![get_property $pin is_clock]} continue
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    set latest [expr {max($latest, $late)}]
+    set earliest [expr {min($earliest, $early)}]
+    incr count
+  }
+  if {!$count} {
+    error "port registers: none found"
+  }
+  puts "port registers: $count clock pins, latency [format %.1f $earliest] to [format %.1f $latest] ps (limit $limit)"
+  if {$latest > $limit} {
+    error "port registers: clock latency [format %.1f $latest] ps, over $limit ps"
+  }
+}
+
+# hold at the SRAM inputs, at each corner
+proc report_sram_hold {} {
+  set pins {}
+  foreach inst [block_instances $::macro_masters] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set worst inf
+  foreach pin $pins {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  puts "sram inputs: [llength $pins] pins, worst hold slack [format %.1f $worst] ps"
+}
