@@ -78,7 +78,9 @@
       "+test=backpressure",
       "+test=ahb",
       "+test=full",
-      "+test=config"
+      "+test=config",
+      "+test=counters",
+      "+test=mover"
     ],
     "timescale": "1ns/1ps"
   },

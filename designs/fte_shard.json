@@ -66,7 +66,9 @@
       "+test=backpressure",
       "+test=ahb",
       "+test=full",
-      "+test=config"
+      "+test=config",
+      "+test=counters",
+      "+test=mover"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_shard0"

@@ -143,6 +143,8 @@ class Shard:
         # each counter is a closed range [low, high]
         self.counters = [[0, 0] for _ in range(16)]
         self.live = 0
+        # entries that a frozen DELETE may have left uncounted
+        self.live_slack = 0
 
     # mover bounds
 
@@ -159,14 +161,15 @@ class Shard:
         return result
 
     def note_live(self):
-        self.buckets_high = max(self.buckets_high, self.target(self.buckets_high, self.live))
+        self.buckets_high = max(self.buckets_high, self.target(self.buckets_high, self.live + self.live_slack))
 
     def set_mover(self, mover_en, load, previous=None):
         """A new mover setting. previous holds the one it replaces while its delivery time is unknown."""
         self.mover_en = mover_en
         self.load = load
         choices = [(mover_en, load)] + ([previous] if previous else [])
-        self.buckets_high = max(self.buckets_high, self.target(self.buckets_high, self.live, choices))
+        self.buckets_high = max(self.buckets_high, self.target(self.buckets_high, self.live + self.live_slack,
+                                                              choices))
 
     def settle(self):
         """The shard is quiet and the mover has done all it will. Returns True when the layout is exact."""
@@ -281,6 +284,9 @@ class Shard:
         return UPDATED, old, False, hot
 
     def delete(self, key, hash_value, frozen=False):
+        """frozen: the DELETE may meet its bucket under a split and act on the memory copy only.
+        frozen="buffer": the entry may also have been inserted into the mover buffer, so that
+        the memory copy does not hold it and the DELETE is a MISS."""
         if key in self.ghosts:
             raise Uncertain("DELETE of a key left by a frozen DELETE")
         entry = self.entries.get(key)
@@ -293,8 +299,13 @@ class Shard:
         if frozen and entry.stash is not True:
             # the entry may come back when the mover writes its bucket
             self.ghosts[key] = (hash_value, entry.value)
-        self.count(C_DELETES)
         self.live -= 1
+        if frozen == "buffer":
+            self.count(C_DELETES, 0, 1)
+            self.count(C_DELETE_MISSES, 0, 1)
+            self.live_slack += 1
+            return DELETED, entry.value, True
+        self.count(C_DELETES)
         return DELETED, entry.value, False
 
     # counters
@@ -303,7 +314,7 @@ class Shard:
         if index < C_SPLITS or index in (C_HOT, C_INDEX_FAULTS):
             return tuple(self.counters[index])
         if index == C_LIVE:
-            return self.live, self.live
+            return self.live, self.live + self.live_slack
         if index == C_STASH_USED:
             return self.stash_count(False), self.stash_count(True)
         if index == C_SPLITS:
