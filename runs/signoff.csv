@@ -1,0 +1,16 @@
+name,figure,value
+fte_shard,bench_cycles,7081
+fte_shard,bench_lookup_latency_cycles,11
+fte_shard,bench_ops_per_cycle,1.653
+fte_shard,cell_area_um2,2591.25
+fte_shard,core_area_um2,16317.9
+fte_shard,die_area_um2,16928
+fte_shard,excepted_endpoints,0
+fte_shard,exceptions,4
+fte_shard,hold_slack_ns,0.008613
+fte_shard,period_ns,0.909
+fte_shard,power_mw,37.9738
+fte_shard,setup_slack_ns,0.085841
+fte_shard,synth_cells,12077
+fte_shard,timed_endpoints,17536
+fte_shard,wire_length_um,152018
