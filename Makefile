@@ -5,8 +5,9 @@ PYTHON ?= python3
 -include flow/flow.mk
 -include flow/top.mk
 -include flow/checks.mk
+-include eco/eco.mk
 
-.PHONY: help cases model-selftest model lock bench-signoff early ci signoff
+.PHONY: help cases model-selftest model lock ci signoff
 
 help:
 	@echo "make ci         checks that run on every landing"
@@ -41,3 +42,18 @@ ci: model-selftest
 	signoff run signoff/fte_shard.toml --early build/fte_shard/3_place.def --out $(CI_OUT)/fte_shard.early -j $(CI_JOBS)
 	$(MAKE) fte_top-synth
 	signoff run signoff/fte_top.toml --early build/fte_top/1_synth.v --out $(CI_OUT)/fte_top.early -j $(CI_JOBS)
+
+# every level from a clean checkout to GDS, then sign-off and the own checks;
+# a failing step is reported and the rest still runs
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	status=0; \
+	$(MAKE) fte_shard-final fte_shard-abstract || status=1; \
+	signoff run signoff/fte_shard.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) eco || status=1; \
+	signoff run signoff/fte_shard_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) fte_top-final fte_top-gds || status=1; \
+	signoff run signoff/fte_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

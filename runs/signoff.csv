@@ -14,3 +14,18 @@ fte_shard,setup_slack_ns,0.085841
 fte_shard,synth_cells,12077
 fte_shard,timed_endpoints,17536
 fte_shard,wire_length_um,152018
+fte_shard_eco,bench_cycles,7081
+fte_shard_eco,bench_lookup_latency_cycles,11
+fte_shard_eco,bench_ops_per_cycle,1.653
+fte_shard_eco,cell_area_um2,2591.35
+fte_shard_eco,core_area_um2,16317.9
+fte_shard_eco,die_area_um2,16928
+fte_shard_eco,excepted_endpoints,0
+fte_shard_eco,exceptions,4
+fte_shard_eco,hold_slack_ns,0.008614
+fte_shard_eco,period_ns,0.909
+fte_shard_eco,power_mw,37.9751
+fte_shard_eco,setup_slack_ns,0.084371
+fte_shard_eco,synth_cells,12496
+fte_shard_eco,timed_endpoints,17536
+fte_shard_eco,wire_length_um,152219

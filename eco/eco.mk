@@ -1,0 +1,96 @@
+ECO_PATCH = eco/delete_buffer.patch
+ECO_SOURCE = $(BUILD)/eco/src
+ECO_BUILD = $(BUILD)/fte_shard_eco
+FROZEN_BUILD = $(BUILD)/fte_shard
+ECO_THREADS ?= 4
+
+# the sources that the patch may touch, copied whole
+ECO_TREES = rtl tb model tests/cases
+ECO_FILES = $(addprefix $(ECO_SOURCE)/,$(call design_files,fte_shard))
+
+.PHONY: eco eco-rtl eco-synth eco-shard eco-equiv eco-views eco-bench eco-signoff
+
+eco: eco-shard eco-equiv eco-views
+
+# patched copy
+$(BUILD)/eco/src.sha: STAMP_FILES = $(ECO_PATCH) $(sort $(shell find $(ECO_TREES) -type f -not -path '*/__pycache__/*'))
+$(BUILD)/eco/src.sha: FORCE
+	$(write_stamp)
+$(ECO_SOURCE)/patched: $(BUILD)/eco/src.sha
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	tar -cf - --exclude=__pycache__ $(ECO_TREES) | tar -xf - -C $(ECO_SOURCE)
+	patch -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $(ECO_PATCH) > $(BUILD)/eco/patch.log \
+	  || { cat $(BUILD)/eco/patch.log; rm -rf $(ECO_SOURCE); exit 1; }
+	touch $@
+eco-rtl: $(ECO_SOURCE)/patched
+
+# the patched shard, synthesized as the frozen one
+$(ECO_BUILD)/1_synth.sha: STAMP_FILES = $(ECO_FILES) $(SYNTH_SCRIPT) constraints/fte_shard.func.sdc tools/tools.mk
+$(ECO_BUILD)/1_synth.sha: STAMP_WORDS = $(fte_shard_RESETS)
+$(ECO_BUILD)/1_synth.sha: FORCE | $(ECO_SOURCE)/patched
+	$(write_stamp)
+$(ECO_BUILD)/1_synth.v: private SYNTH_THREADS = $(ECO_THREADS)
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.sha
+	mkdir -p $(ECO_BUILD)
+	SYNTH_TOP=fte_shard SYNTH_SDC=constraints/fte_shard.func.sdc SYNTH_OUT=$(ECO_BUILD) \
+	SYNTH_FILES="$(ECO_FILES)" SYNTH_RESETS="$(fte_shard_RESETS)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH_RUN) > $(ECO_BUILD)/1_synth.log 2>&1 || { tail -20 $(ECO_BUILD)/1_synth.log; exit 1; }
+eco-synth: $(ECO_BUILD)/1_synth.v
+
+# the change as cells: cones of the registers whose next state differs from the layout's
+ECO_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  fakeram_256x128.lef fakeram7_256x32.lef)
+ECO_LIBERTY = $(foreach vt,RVT LVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
+  INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  SEQ_$(vt)_SS_nldm_220123.lib))
+$(ECO_BUILD)/eco_changes.tcl: $(ECO_BUILD)/1_synth.v $(FROZEN_BUILD)/6_final.v eco/compare_netlists.py
+	$(PYTHON) eco/compare_netlists.py --layout $(FROZEN_BUILD)/6_final.v --new $(ECO_BUILD)/1_synth.v \
+	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) --constant scan_en=0 --ignore 'scan_out*' \
+	  --output $@ > $(ECO_BUILD)/compare.log || { cat $(ECO_BUILD)/compare.log; rm -f $@; exit 1; }
+
+# the change on the routed frozen database
+$(ECO_BUILD)/6_final.odb: private PNR_THREADS = $(ECO_THREADS)
+$(ECO_BUILD)/6_final.odb: $(FROZEN_BUILD)/6_final.odb $(ECO_BUILD)/eco_changes.tcl flow/fte_shard/eco.tcl \
+  flow/fte_shard/setup.tcl constraints/fte_shard.func.sdc $(FLOW_LIBRARY)
+	ECO_FROZEN=$(FROZEN_BUILD) BUILD_DIR=$(ECO_BUILD) $(PNR_RUN) -log $(ECO_BUILD)/6_final.log flow/fte_shard/eco.tcl > /dev/null \
+	  || { rm -f $@; tail -30 $(ECO_BUILD)/6_final.log; exit 1; }
+eco-shard: $(ECO_BUILD)/6_final.odb
+
+# the ECO netlist against the patched RTL
+eco-equiv: private EQUIV_THREADS = $(ECO_THREADS)
+eco-equiv: $(ECO_BUILD)/6_final.odb
+	$(EQUIV_RUN) --top fte_shard --netlist $(ECO_BUILD)/6_final.v --work $(ECO_BUILD)/equiv \
+	  --hints $(ECO_BUILD)/stages $(fte_shard_EQUIV_ARGS) --threads $(EQUIV_THREADS) $(ECO_FILES)
+
+# views for the top, one corner a session
+ECO_VIEWS = $(ECO_BUILD)/fte_shard.lef $(foreach corner,$(fte_shard_VIEW_CORNERS),$(ECO_BUILD)/fte_shard_$(corner).lib)
+$(ECO_VIEWS) &: private PNR_THREADS = $(ECO_THREADS)
+$(ECO_VIEWS) &: $(ECO_BUILD)/6_final.odb flow/fte_shard/abstract.tcl
+	for corner in $(fte_shard_VIEW_CORNERS); do \
+	  BUILD_DIR=$(ECO_BUILD) ABSTRACT_SOURCE=6_final ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(ECO_BUILD) \
+	  $(PNR_RUN) -log $(ECO_BUILD)/abstract_$$corner.log flow/fte_shard/abstract.tcl > /dev/null \
+	  || { rm -f $(ECO_VIEWS); tail -30 $(ECO_BUILD)/abstract_$$corner.log; exit 1; }; \
+	done
+eco-views: $(ECO_VIEWS)
+
+# the testbench on the patched RTL, one run a case file
+ECO_BENCH_TESTS = $(shell $(PYTHON) -c 'import json; print(" ".join(item.split("=")[1] for item in json.load(open("designs/fte_shard.json"))["bench"]["plusargs"]))')
+ECO_BENCH_SOURCES = $(ECO_SOURCE)/tb/fte_tb_pkg.sv $(sort $(wildcard $(ECO_SOURCE)/tb/models/*.sv)) \
+  $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES)) $(ECO_SOURCE)/tb/fte_tb.sv
+ECO_BENCH_OUT = $(BUILD)/eco/bench
+
+eco-bench: private CHECK_THREADS = $(ECO_THREADS)
+eco-bench: $(ECO_SOURCE)/patched
+	@mkdir -p $(ECO_BENCH_OUT)
+	@status=0; for test in $(ECO_BENCH_TESTS); do \
+	  log=$(ECO_BENCH_OUT)/$$test.log; \
+	  $(call check_sim,fte_tb,$(CELL_MODELS),$(ECO_BENCH_SOURCES),,+test=$$test +cases=$(ECO_SOURCE)/tests/cases +period_ns=0.909) \
+	    > $$log 2>&1 || status=1; \
+	  grep -q "BENCH PASS" $$log || status=1; \
+	  echo "$$test: $$(grep -o "BENCH [A-Z]*" $$log | tail -1)"; \
+	done; exit $$status
+
+# sign-off of the ECO build
+eco-signoff: eco
+	signoff run signoff/fte_shard_eco.toml --out $(BUILD)/eco/signoff -j $(ECO_THREADS)
