@@ -51,36 +51,62 @@ set_output_delay {*}$fabric -max 1100 [get_ports -filter "direction == output" a
 set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" ahb_*]
 
 # scan
-# chains 0 to 18 run on core_clk, chain 19 on hclk
+# In func mode the scan ports carry no function: scan_en and scan_mode are held
+# low, and nothing outside launches scan_in or samples scan_out. They keep a
+# delay so that every port stays timed. The core chains take 100 ps outside
+# the die, since a chain's tail, in the spine or inside a shard, lies up to the
+# die's height from the north edge; the hclk chain keeps the AHB-Lite budget.
+set scan_budget 100
 set core_scan_in [get_ports {scan_en scan_mode}]
 set core_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max 365 $core_scan_in
+set_input_delay {*}$core -max $scan_budget $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 410 $core_scan_out
+set_output_delay {*}$core -max $scan_budget $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$fabric -max 1100 [get_ports {scan_in[19]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$fabric -max 1100 [get_ports {scan_out[19]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
 
-# resets
-# both resets assert asynchronously and are released through two-stage
-# synchronizers, so only their assertion needs a bound, one period of their clock
-set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
-# removal is covered by the synchronizers, which release on their own clock
-set_false_path -hold -from [get_ports {core_rst_n hresetn}]
+# core reset
+# core_rst_n is asynchronous, and its delay only anchors the port: with
+# scan_mode held low it reaches only the reset synchronizer, whose bound below
+# takes the place of the clock.
+set_input_delay {*}$core -max 100 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+set core_reset_pins [get_pins {u_core_reset.stage*/RESETN}]
+# Assertion clears both stages of the synchronizer at once; one core period
+# bounds its wire, so that both stages see it in the same cycle.
+set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_pins
+# the release is resynchronized by those stages, so removal there has no meaning
+set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_pins
+
+# fabric reset
+# hresetn is released synchronously to hclk, as AHB-Lite does, and the slave
+# samples it as data in its address-phase capture, so it is timed as an
+# AHB-Lite input. Its assertion is asynchronous and clears the synchronizer.
+set_input_delay {*}$fabric -max 1100 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+set fabric_reset_pins [get_pins {u_ahb_reset.stage*/RESETN}]
+# Assertion clears both stages of the fabric synchronizer at once; one hclk
+# period bounds its wire.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn] -to $fabric_reset_pins
+# the synchronizer resamples the release, so removal there has no meaning
+set_false_path -hold -from [get_ports hresetn] -to $fabric_reset_pins
 
 # clock crossings
-# configuration and counter values cross by four-phase handshakes behind
+# Configuration and counter values cross by four-phase handshakes behind
 # two-stage synchronizers: data is held from the request until the acknowledge,
-# so one core period bounds every crossing path, synchronizer inputs included
+# so one core period bounds every crossing path, synchronizer inputs included.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+# the same bound from the core side, whose held counter value and ready state
+# cross to hclk in the same way
 set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
-# the two clocks are asynchronous, so hold between them has no meaning
+# the two clocks are asynchronous, so hold from hclk to core_clk has no meaning
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+# nor from core_clk to hclk
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

@@ -51,11 +51,28 @@ set_input_delay {*}$fabric -min 0 $fabric_in
 set_output_delay {*}$fabric -max $tester_delay $fabric_out
 set_output_delay {*}$fabric -min 0 $fabric_out
 
+# resets
+# scan_mode takes both resets past their synchronizers, whose stages then feed
+# nothing. Their assertion is still bounded by one test period, and their
+# removal, which the tester does not time, is not checked.
+set core_reset_pins [get_pins {u_core_reset.stage*/RESETN}]
+set fabric_reset_pins [get_pins {u_ahb_reset.stage*/RESETN}]
+# bound on the core synchronizer's clear
+set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_pins
+# no removal check where the synchronizer is bypassed
+set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_pins
+# bound on the fabric synchronizer's clear
+set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn] -to $fabric_reset_pins
+# no removal check where that synchronizer is bypassed
+set_false_path -hold -from [get_ports hresetn] -to $fabric_reset_pins
+
 # clock crossings
-# chains never mix clocks, but the functional crossings still connect the
-# domains and the two test clocks are not aligned; bound them by one period
+# Chains never mix clocks, but the functional crossings still connect the
+# domains and the two test clocks are not aligned; one period bounds them.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+# the same bound from the core side
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
-# no phase relation between the two test clocks, so hold between them has no meaning
+# no phase relation between the two test clocks, so hold from hclk has no meaning
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+# nor from core_clk
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
