@@ -1,30 +1,42 @@
 TOP_BUILD = $(BUILD)/fte_top
 TOP_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-TOP_RESETS = core_rst_n hresetn
+# Named as a reset input, core_rst_n led synthesis to fold the scan bypass of
+# its synchronizer into the reset logic of about 500 registers, where it
+# reached their data pins with scan_mode held low. Left out, it reaches only
+# the synchronizer, and the registers take the synchronized reset.
+TOP_RESETS = hresetn
 
 # runs of the top share the machine, so they take four threads
 TOP_THREADS ?= 4
 
-# shard abstract
-# The top is placed from an early abstract of the shard: its LEF and one
-# Liberty view a corner, each written in a run of its own.
-SHARD_ABSTRACT_SOURCE ?= 3_place
+# shard views
+# The top takes the views that the shard's own flow writes from its routed
+# layout. While the shard is being routed, SHARD_ABSTRACT_SOURCE=3_place places
+# the top from an early abstract of the placed shard instead, written into the
+# top's build; the top is then rebuilt on the final views.
+SHARD_BUILD = $(BUILD)/fte_shard
+ifeq ($(SHARD_ABSTRACT_SOURCE),)
+SHARD_VIEWS = $(SHARD_BUILD)
+SHARD_VIEW_FILES = $(SHARD_VIEWS)/fte_shard.lef $(SHARD_VIEWS)/fte_shard_slow.lib $(SHARD_VIEWS)/fte_shard_typical.lib \
+  $(SHARD_VIEWS)/fte_shard_fast.lib
+else
 SHARD_VIEWS = $(TOP_BUILD)/shard
 SHARD_VIEW_FILES = $(SHARD_VIEWS)/fte_shard.lef $(SHARD_VIEWS)/fte_shard_slow.lib $(SHARD_VIEWS)/fte_shard_fast.lib \
   $(SHARD_VIEWS)/fte_shard_power_slow.txt
-export SHARD_VIEWS
 
-$(SHARD_VIEWS)/abstract.sha: STAMP_FILES = $(BUILD)/fte_shard/$(SHARD_ABSTRACT_SOURCE).odb flow/fte_shard/abstract.tcl \
+$(SHARD_VIEWS)/abstract.sha: STAMP_FILES = $(SHARD_BUILD)/$(SHARD_ABSTRACT_SOURCE).odb flow/fte_shard/abstract.tcl \
   flow/fte_shard/setup.tcl constraints/fte_shard.func.sdc $(FLOW_LIBRARY)
 $(SHARD_VIEWS)/abstract.sha: STAMP_WORDS = $(SHARD_ABSTRACT_SOURCE)
-$(SHARD_VIEWS)/abstract.sha: FORCE | $(BUILD)/fte_shard/$(SHARD_ABSTRACT_SOURCE).odb
+$(SHARD_VIEWS)/abstract.sha: FORCE | $(SHARD_BUILD)/$(SHARD_ABSTRACT_SOURCE).odb
 	$(write_stamp)
 $(SHARD_VIEW_FILES) &: $(SHARD_VIEWS)/abstract.sha
 	for corner in slow fast; do \
-	  BUILD_DIR=$(BUILD)/fte_shard ABSTRACT_SOURCE=$(SHARD_ABSTRACT_SOURCE) ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(SHARD_VIEWS) \
+	  BUILD_DIR=$(SHARD_BUILD) ABSTRACT_SOURCE=$(SHARD_ABSTRACT_SOURCE) ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(SHARD_VIEWS) \
 	  $(PNR_RUN) -log $(SHARD_VIEWS)/abstract_$$corner.log flow/fte_shard/abstract.tcl > /dev/null \
 	  || { rm -f $(SHARD_VIEW_FILES); tail -30 $(SHARD_VIEWS)/abstract_$$corner.log; exit 1; }; \
 	done
+endif
+export SHARD_VIEWS
 
 # synthesis, the shard a black box timed by its slow view
 $(TOP_BUILD)/1_synth.sha: STAMP_FILES = $(TOP_FILES) $(SYNTH_SCRIPT) constraints/fte_top.func.sdc tools/tools.mk \
@@ -50,6 +62,7 @@ $(eval $(call block_stage,fte_top,final,5_route.odb,6_final))
 
 TOP_STAGES = 2_1_floorplan 2_2_pdn 2_3_scan 3_place 4_cts 5_route 6_final
 $(foreach stage,$(TOP_STAGES),$(eval $(TOP_BUILD)/$(stage).sha: STAMP_FILES += $(SHARD_VIEW_FILES)))
+$(TOP_BUILD)/6_final.sha: STAMP_FILES += $(SHARD_VIEWS)/fte_shard_power_slow.txt
 $(TOP_BUILD)/2_1_floorplan.sha: | $(SHARD_VIEW_FILES)
 $(TOP_STAGES:%=$(TOP_BUILD)/%.odb) $(TOP_BUILD)/%.png $(SHARD_VIEW_FILES): PNR_THREADS = $(TOP_THREADS)
 
@@ -76,5 +89,5 @@ fte_top-floorplan: $(TOP_BUILD)/2_3_scan.odb
 fte_top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.png
 fte_top-cts: $(TOP_BUILD)/4_cts.odb
 fte_top-route: $(TOP_BUILD)/5_route.odb
-fte_top-final: $(TOP_BUILD)/6_final.odb
+fte_top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.png
 fte_top-gds: $(TOP_BUILD)/6_final.gds

@@ -58,17 +58,19 @@ save_stage 2_2_pdn
 # bumps
 # Each rail is fed from M9 bumps 50 um apart, the two rails offset by half a
 # pitch each way. A bump is a 16 um pad, so it feeds every M9 strap of its net
-# under the pad at points 2 um apart, not one point, which would overstate
-# the drop on the thin M9.
+# under the pad at its centre and both edges, not at one point, which would
+# overstate the drop on the thin M9. Sign-off reads the same points from the
+# committed include that this stage writes.
 set bump_pitch 50.0
 set pad_size 16.0
-set point_step 2.0
+set point_step 8.0
 set die [[ord::get_db_block] getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
 set first_x [expr {fmod($die_width / 2, $bump_pitch)}]
 set first_y [expr {fmod($die_height / 2, $bump_pitch)}]
-set sources [open $build_dir/power_sources.toml w]
+set sources [open signoff/fte_top.power.toml w]
+puts $sources "# written by flow/fte_top/pdn.tcl, the power grid stage of the top"
 puts $sources {[power]}
 foreach {net offset volts} {VDD 0.0 0.63 VSS 0.5 0.0} {
   set straps {}

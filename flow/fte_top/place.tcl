@@ -47,10 +47,37 @@ dict for {clock ports} $scan_chains {
 global_connect
 estimate_parasitics -placement
 
-# ports, limits, setup
+# port buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
+# Setup repair rebuilt the buffers of req0_valid and req1_valid into the gates
+# behind them, which left the ports without a buffer. The net between each port
+# and its buffer is held, so that the buffer can be sized but not absorbed.
+set held 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  if {[string match BUF* [$master getName]]} {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+puts "ports: $held port nets held to their buffers"
+
+# limits
+# scan_en and scan_mode are held by case analysis, and the estimates give a held
+# net no wire, so repair left scan_mode one wire over the die, with 0.8 ns of
+# slew at the shards. Limits are repaired with that case analysis lifted.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
 repair_design
+read_constraints $sdc_file
 detailed_placement
+
+# setup
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 detailed_placement
