@@ -94,3 +94,21 @@ eco-bench: $(ECO_SOURCE)/patched
 # sign-off of the ECO build
 eco-signoff: eco
 	signoff run signoff/fte_shard_eco.toml --out $(BUILD)/eco/signoff -j $(ECO_THREADS)
+
+# the top with the ECO shard: its own layout is kept as it is, and the GDS is
+# merged again around the ECO shard's
+ECO_TOP_BUILD = $(BUILD)/fte_top_eco
+ECO_TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ECO_BUILD)/fte_shard.lef
+ECO_TOP_GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(ECO_BUILD)/6_final.gds
+
+.PHONY: eco-top
+$(ECO_TOP_BUILD)/6_final.def: $(TOP_BUILD)/6_final.def
+	mkdir -p $(ECO_TOP_BUILD)
+	cp $< $@
+$(ECO_TOP_BUILD)/6_final.gds: $(ECO_TOP_BUILD)/6_final.def $(ECO_BUILD)/6_final.odb $(ECO_VIEWS) flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py --def $(ECO_TOP_BUILD)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(ECO_TOP_LEFS:%=--lef %) $(ECO_TOP_GDS_FILES:%=--gds %) --top fte_top --allow-empty 'fakeram*' \
+	  --output $@ > $(ECO_TOP_BUILD)/gds_merge.log 2>&1 || { rm -f $@; tail -20 $(ECO_TOP_BUILD)/gds_merge.log; exit 1; }
+eco-top: $(ECO_TOP_BUILD)/6_final.gds
