@@ -1,0 +1,84 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the SS corner for setup
+and the worst of SS and FF for hold, in ps. Area is the standard-cell area of
+the level without fill, in um2; utilization counts macros and taps too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - first synthesis, stash depth 4 to 12
+     - shard
+     - synthesis
+     - +8 to +15 (estimate)
+     -
+     -
+     -
+     -
+     - 9,829 to 11,699 cells
+     - First synthesis and the stash depth
+   * - shard first pass
+     - shard
+     - sign-off, SIGNOFF PASS
+     - +85.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 2,591, 53.0%
+     - Shard first pass
+   * - shard outline trial, 91.1 x 182.2 um
+     - shard
+     - detailed route
+     - +96.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 54.2%
+     - Shard outline for 54% utilization
+   * - top, early abstract, first constraints
+     - top
+     - detailed route
+     - -54.5
+     -
+     - +8.0
+     - 0
+     - 0
+     - 20,521 cells
+     - Top first pass
+   * - top first pass
+     - top
+     - sign-off
+     - +50.1
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 80.8%
+     - Top first pass
+   * - late change ECO
+     - shard
+     - sign-off, SIGNOFF PASS
+     - +84.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 19 cells added, 18 removed
+     - Late change as an ECO
+
+``signoff.csv`` holds the figures that the sign-off command recorded, and the
+``signoff_*.txt`` files hold the verdict lines of the whole runs. The pictures
+are of the placed shard and top of the first pass and of the routed top.

@@ -1,0 +1,46 @@
+Late change as an ECO
+=====================
+
+Deletes of the splitting bucket now search and clear the mover buffer. The
+patch (``eco/delete_buffer.patch``) changes three lines of the shard's index
+unit: a DELETE of bucket P while the buffer is live is sent to the buffer like
+the other operations, and the existing decide logic takes its status and value
+from the buffer and clears the entry. The model, the generator and the split
+cases get the late change's outcomes in the same patch.
+
+Resynthesis restructured too much to match gates by shape (1,438 endpoints
+looked different against 7 real changes), so the changed registers were found
+by simulating the frozen layout netlist and the new synthesis on 131,072 random
+patterns, and their cones were rebuilt on the layout's nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen shard
+     - ECO shard
+   * - changed registers
+     -
+     - 7 (``s1_use_buffer``, ``reserve[2]``, ``mem_ce[4:0]``)
+   * - cells added, removed, resized, moved
+     -
+     - 19, 18, 0, 0 (0.13% of 15,056 instances)
+   * - nets rerouted
+     -
+     - 98
+   * - setup at SS (sign-off)
+     - +85.8 ps
+     - +84.4 ps
+   * - hold at FF (sign-off)
+     - +8.6 ps
+     - +8.6 ps
+   * - router DRC
+     - 0
+     - 0
+
+The ECO netlist is proved equal to the patched RTL. As a control the frozen
+netlist against the patched RTL is not equal, and the late change's split cases
+on the frozen RTL end in BENCH FAIL with 40 errors. ``signoff run
+signoff/fte_shard_eco.toml`` gave SIGNOFF PASS with its [frozen] table (ports,
+pins, pin order, outline, placement and clock tree kept) and the 3% goals. The
+Murphi models were not rerun on the patched RTL; their late-change mode passes.
