@@ -55,5 +55,9 @@ signoff:
 	signoff run signoff/fte_shard_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) fte_top-final fte_top-gds || status=1; \
 	signoff run signoff/fte_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) eco-top || status=1; \
+	signoff run signoff/fte_top_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	FLAT_TOP_BLOCK=fte_top_eco FLAT_SHARD_BLOCK=fte_shard_eco \
+	  $(MAKE) check-flat-timing FLAT_OUT=build/checks/flat_timing_eco || status=1; \
 	exit $$status

@@ -31,8 +31,11 @@ proc level_inputs {block corner} {
   return [list $::build/$block/6_final.v $::build/$block/6_final.spef "the flow"]
 }
 
-lassign [level_inputs fte_top $corner] top_netlist top_spef top_source
-lassign [level_inputs fte_shard $corner] shard_netlist shard_spef shard_source
+# the ECO build runs under names of its own
+set top_block [expr {[info exists ::env(FLAT_TOP_BLOCK)] ? $::env(FLAT_TOP_BLOCK) : "fte_top"}]
+set shard_block [expr {[info exists ::env(FLAT_SHARD_BLOCK)] ? $::env(FLAT_SHARD_BLOCK) : "fte_shard"}]
+lassign [level_inputs $top_block $corner] top_netlist top_spef top_source
+lassign [level_inputs $shard_block $corner] shard_netlist shard_spef shard_source
 foreach {name variable} {FLAT_TOP_NETLIST top_netlist FLAT_TOP_SPEF top_spef \
                          FLAT_SHARD_NETLIST shard_netlist FLAT_SHARD_SPEF shard_spef} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
