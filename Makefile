@@ -7,7 +7,7 @@ PYTHON ?= python3
 -include flow/checks.mk
 -include eco/eco.mk
 
-.PHONY: help cases model-selftest model lock ci signoff
+.PHONY: help cases model-selftest model lock ci signoff handoff
 
 help:
 	@echo "make ci         checks that run on every landing"
@@ -61,3 +61,29 @@ signoff:
 	FLAT_TOP_BLOCK=fte_top_eco FLAT_SHARD_BLOCK=fte_shard_eco \
 	  $(MAKE) check-flat-timing FLAT_OUT=build/checks/flat_timing_eco || status=1; \
 	exit $$status
+
+# hand-off views of both levels, frozen and after the ECO
+HANDOFF = build/handoff
+TOP_VIEW_CORNERS = slow typical fast
+
+$(HANDOFF)/fte_top/fte_top.lef: build/fte_top/6_final.odb flow/fte_top/abstract.tcl
+	mkdir -p $(HANDOFF)/fte_top
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  BUILD_DIR=build/fte_top SHARD_VIEWS=build/fte_shard ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(HANDOFF)/fte_top \
+	  $(PNR_RUN) -log $(HANDOFF)/fte_top/abstract_$$corner.log flow/fte_top/abstract.tcl > /dev/null \
+	  || { rm -f $@; tail -20 $(HANDOFF)/fte_top/abstract_$$corner.log; exit 1; }; \
+	done
+
+handoff: $(HANDOFF)/fte_top/fte_top.lef
+	$(MAKE) fte_shard-abstract fte_top-gds eco eco-top
+	mkdir -p $(HANDOFF)/fte_shard $(HANDOFF)/fte_shard_eco $(HANDOFF)/fte_top_eco
+	cp build/fte_shard/6_final.gds build/fte_shard/6_final.v build/fte_shard/6_final.spef build/fte_shard/fte_shard*.lib \
+	  build/fte_shard/fte_shard.lef constraints/fte_shard.func.sdc constraints/fte_shard.shift.sdc $(HANDOFF)/fte_shard
+	cp build/fte_shard_eco/6_final.gds build/fte_shard_eco/6_final.v build/fte_shard_eco/fte_shard*.lib \
+	  build/fte_shard_eco/fte_shard.lef $(HANDOFF)/fte_shard_eco
+	cp build/fte_top/6_final.gds build/fte_top/6_final.v build/fte_top/6_final.spef \
+	  constraints/fte_top.func.sdc constraints/fte_top.shift.sdc $(HANDOFF)/fte_top
+	cp build/fte_top_eco/6_final.gds $(HANDOFF)/fte_top_eco
+	$(PYTHON) flow/pin_order.py --def build/fte_shard/6_final.def --output $(HANDOFF)/fte_shard/pin_order.txt
+	$(PYTHON) flow/pin_order.py --def build/fte_top/6_final.def --output $(HANDOFF)/fte_top/pin_order.txt
+	@ls -R $(HANDOFF)
