@@ -7,14 +7,14 @@ one per 200G port pair. The ports, registers and pin order are specified in
 :doc:`interface` (Jerboa-FTE interface), and the structure in :doc:`plan`
 (Jerboa-FTE plan).
 
-These notes are written before the first layout. Every size, timing or power
-figure below is a plan figure until the run that measures it is recorded in
-``runs/``, and the README's table of targets gives the measured values.
+Figures below name the run that measured them. The README's table of targets
+gives the measured values of the current build.
 
 Hand-off views
 --------------
 
-``make`` builds every view from a clean checkout. None of them is committed.
+``make handoff`` builds every view from a clean checkout into
+``build/handoff``. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -138,14 +138,15 @@ bump points on M9, 50 um apart for each rail, and reaches each shard's M6 power
 pins through M7 vias. The static IR-drop budget of 3% per rail is split into
 1% inside the shard and 2% from the bumps to the shard pins, because the drops
 add. The macros alone draw 17.5 mW a shard (estimates from typical views). The
-top's IR-drop check will load each shard with its routed total under the
-sustained workload, which has not been measured yet.
+shard's own sign-off run measured 37.97 mW a shard under the sustained
+workload, SRAMs, cells and clock tree together, and the top's IR-drop check
+loads each placement with it. The shard read 0.41% of drop and the top 1.79%.
 
-Not yet done
-------------
+Open items
+----------
 
-No layout has been run. The shard outline (planned near 92 x 184 um), the die
-(planned near 214 x 420 um), the utilization, the timing, the IR drop and the
-power are plan figures until their runs are recorded in ``runs/``. The shard
-outline joins the locked limits at RTL freeze. The top's load figure for each
-shard is open, and the ECO views and the after-ECO sign-off do not exist yet.
+The signed-off build uses a shard outline of 92 x 184 um and a die of 214.0 x
+420.1 um, at 53.0% shard utilization. The outline for 54% is 91.1 x 182.2 um,
+which makes the die 212.2 x 416.4 um. Every level is still to be rebuilt and
+signed off on it, so an integrator should plan for the smaller outline.
+``signoff/pending`` lists every open item with its figure.

@@ -1,0 +1,75 @@
+# Jerboa-FTE
+
+Jerboa-FTE is the flow-table engine of one 200G port pair of a SmartNIC. It
+takes LOOKUP, INSERT, UPDATE and DELETE operations on two request lanes, hashes
+each 64-bit key with CRC-32C and keeps the table in four shards, each a
+linear-hashing table of 256 buckets in five SRAM macros with a 12-entry stash
+and a background mover that splits buckets under traffic. Responses leave on two
+lanes, and a 32-bit AHB-Lite slave on the fabric clock holds the configuration
+and the counters. It is built in ASAP7 at 1.1 GHz as one hardened shard
+partition placed four times (the west pair mirrored) on a central spine.
+
+<img src="runs/fte_top_final.png" width="160" alt="fte_top, routed: four shard placements on the spine">
+
+## Targets and results
+
+Figures come from whole sign-off runs of the commit that this README is part
+of, recorded in `runs/signoff.csv` and the run records under `runs/`, except
+where a row names another run. Paths through the SRAM macros rest on their
+typical-only Liberty views and are estimates.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 5% OCV, setup | 909 ps, 27 ps uncertainty | shard +85.8 ps, top +50.1 ps | sign-off, both levels |
+| Hold at SS and FF | 8 ps uncertainty | shard +8.6 ps, top +11.8 ps (FF) | sign-off, both levels |
+| Fabric clock, scan shift | 2.0 ns, 10 ns | met in both modes; shift setup +5.2 ns | sign-off, top |
+| Port budgets | requests 365/410 ps, responses 410/365 ps, AHB-Lite 1.1 ns | met; port skew 8.7 ps | sign-off, top |
+| Throughput | at least 1.6 operations per cycle | 1.653 | bench run `+test=workload` |
+| Lookup latency | at most 13 cycles | 11 | bench run `+test=latency` |
+| Shard utilization | 54% | 53.0% in 92 x 184 um; 54.2% in a trial at 91.1 x 182.2 um | sign-off, shard; run record Shard outline; **pending** |
+| Channel between shards | at most 12 um | 11.84 um | own check, `make check-targets` |
+| SLVT share | at most 25% of cells | 0% | own check, `make check-targets` |
+| Static IR drop per rail | 3%, shared 1% shard and 2% top | shard 0.41%, top 1.79%, sum 2.2% | sign-off, both levels |
+| Late change | at most 3% of the shard's instances | 19 added, 18 removed of 15,056 (0.13%) | sign-off, `fte_shard_eco` |
+| DRC and LVS | no class beyond a stock block's | clean (sampled windows) | sign-off, both levels |
+| Flat timing across both levels | no negative slack | FLAT_RESULT | own check, `make check-flat-timing` |
+
+Status at this commit: `fte_shard` and `fte_shard_eco` give SIGNOFF PASS.
+TOP_STATUS The RTL is frozen at commit 3c95ab5. The design is not signed off
+while the items in `signoff/pending` stand: the shard utilization is one point
+under 54% until every level is rebuilt on the 91.1 x 182.2 um outline, and the
+locked planned cell counts are twice the requirements' estimates. The design
+holds 63,710 cells at all levels, against the plan's estimate of about 110,000,
+because the shard synthesizes to 12,077 cells rather than 24,000.
+
+## Use
+
+The test command is `.ci/run`, which installs what it needs and calls
+`make ci`: the sign-off command's lock, design, bench, coverage and mutant
+checks at both levels, the shard flow through placement with its floorplan and
+scan checks and the equivalence proof, the own checks' bad inputs, and the
+early sign-off of both levels. `make signoff` rebuilds every level from a clean
+checkout to GDS, the late-change ECO included, and runs the sign-off command and
+the project's own checks (`make own-checks`). `make model` runs the Murphi
+models outside CI.
+
+Required tools: the installed `signoff` command (the project's sign-off), the
+synthesis, place-and-route, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), Verilator, OpenROAD, KLayout with its
+Python module, Python 3 and, for `make model`, the Debian package `rumur`. The
+ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/`, `tests/` | testbench, generated cases, own-check benches and bad inputs |
+| `model/` | reference model, case generator, Murphi models |
+| `constraints/` | SDC by level and mode |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and check scripts, by level |
+| `eco/` | the late change as a patch and its build |
+| `signoff/` | sign-off configurations, locked limits, pending items |
+| `doc/` | plan, interface, design review, integration notes |
+| `runs/` | run table, run records, pictures and report excerpts |
+| `tools/` | everything that names the team's tools |
