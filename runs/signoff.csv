@@ -29,3 +29,19 @@ fte_shard_eco,setup_slack_ns,0.084371
 fte_shard_eco,synth_cells,12496
 fte_shard_eco,timed_endpoints,17536
 fte_shard_eco,wire_length_um,152219
+fte_top,bench_cycles,7081
+fte_top,bench_lookup_latency_cycles,11
+fte_top,bench_ops_per_cycle,1.653
+fte_top,cell_area_um2,3728.43
+fte_top,core_area_um2,88541.5
+fte_top,die_area_um2,89906.5
+fte_top,excepted_endpoints,236
+fte_top,exceptions,20
+fte_top,hold_slack_ns,0.011796
+fte_top,max_delays_ns,12.909
+fte_top,period_ns,0.909
+fte_top,power_mw,159.917
+fte_top,setup_slack_ns,0.050067
+fte_top,synth_cells,15427
+fte_top,timed_endpoints,26770
+fte_top,wire_length_um,280061

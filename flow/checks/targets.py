@@ -6,10 +6,10 @@ import sys
 from pathlib import Path
 
 UTILIZATION_TARGET = 54.0
-# The shard outline is frozen, so utilization moves only with cell area. Two
-# points either side (about 330 um2) allow for the clock tree and the repair
-# buffers, which vary from one routed run to the next.
-UTILIZATION_BAND = (52.0, 56.0)
+# Half a point either side (about 80 um2 of cells) allows for the clock tree
+# and the repair buffers, which vary from one routed run of an outline to the
+# next; a wider band would let the outline miss the target.
+UTILIZATION_BAND = (53.5, 54.5)
 CHANNEL_LIMIT_UM = 12.0
 SLVT_LIMIT_PCT = 25.0
 IR_LIMIT_PCT = 3.0
