@@ -90,3 +90,38 @@ Weaknesses seen: the reset synchronizer's scan bypass is a ``?:`` that synthesis
 maps with a consensus term that case analysis cannot cut. It passes now only
 because ``core_rst_n`` is not named a reset in synthesis. DRC ran on 190 of 946
 windows, as the sign-off command samples a die of this size.
+
+Sign-off and flat timing
+------------------------
+
+The whole sign-off run of the top, recorded into ``runs/signoff.csv``, gave
+SIGNOFF PASS with 29 checks (``runs/signoff_fte_top.txt``)::
+
+    setup_slack_func_SS_ns 0.050067   hold_slack_func_FF_ns 0.011796
+    clock_latency_ns 0.423            clock_skew_ns 0.0160
+    port_skew_ns 0.0087               ir_drop_pct 1.79    power_mw 159.9
+
+Flat timing across both levels (``make check-flat-timing``) linked 80,164
+instances with the sign-off runs' netlists and each shard copy's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - func, SS
+     - +67.9
+     - +25.4
+   * - func, FF
+     -
+     - +8.6
+   * - shift, SS
+     - +5,249
+     - +25.4
+   * - shift, FF
+     -
+     - +8.6
+
+246 drivers carry no parasitics, all of them without loads. FF setup was not
+judged by this check.

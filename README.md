@@ -32,11 +32,12 @@ typical-only Liberty views and are estimates.
 | Static IR drop per rail | 3%, shared 1% shard and 2% top | shard 0.41%, top 1.79%, sum 2.2% | sign-off, both levels |
 | Late change | at most 3% of the shard's instances | 19 added, 18 removed of 15,056 (0.13%) | sign-off, `fte_shard_eco` |
 | DRC and LVS | no class beyond a stock block's | clean (sampled windows) | sign-off, both levels |
-| Flat timing across both levels | no negative slack | FLAT_RESULT | own check, `make check-flat-timing` |
+| Flat timing across both levels | no negative slack | func setup +67.9 ps at SS, hold +25.4 ps at SS and +8.6 ps at FF; shift met | own check, `make check-flat-timing` |
 
 Status at this commit: `fte_shard` and `fte_shard_eco` give SIGNOFF PASS.
-TOP_STATUS The RTL is frozen at commit 3c95ab5. The design is not signed off
-while the items in `signoff/pending` stand: the shard utilization is one point
+`fte_top` gives SIGNOFF PASS with every check, and the top around the ECO
+shard (`fte_top_eco`) is in its sign-off run. The RTL is frozen at commit
+3c95ab5. The design is not signed off while the items in `signoff/pending` stand: the shard utilization is one point
 under 54% until every level is rebuilt on the 91.1 x 182.2 um outline, and the
 locked planned cell counts are twice the requirements' estimates. The design
 holds 63,710 cells at all levels, against the plan's estimate of about 110,000,
@@ -48,7 +49,8 @@ The test command is `.ci/run`, which installs what it needs and calls
 `make ci`: the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the shard flow through placement with its floorplan and
 scan checks and the equivalence proof, the own checks' bad inputs, and the
-early sign-off of both levels. `make signoff` rebuilds every level from a clean
+early sign-off of both levels. From a fresh clone with an empty `HOME` it took
+about ten minutes with four jobs. `make signoff` rebuilds every level from a clean
 checkout to GDS, the late-change ECO included, and runs the sign-off command and
 the project's own checks (`make own-checks`). `make model` runs the Murphi
 models outside CI.
