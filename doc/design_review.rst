@@ -1,9 +1,9 @@
 Jerboa-FTE design review
 ========================
 
-The plan was reviewed twice against the requirements by reviewers who had no
-part in it, each working concrete cases through it. Every fault below was shown
-with its failing case and accepted, and the Jerboa-FTE plan carries each fix.
+The plan was reviewed twice against the requirements by working concrete cases
+through it. Every fault below was shown with its failing case, and the
+Jerboa-FTE plan carries each fix.
 R1 to R10 come from the review of the first plan and S1 to S5 from the review
 of the fixed plan. A covering run is named as a testbench run
 (``+test=NAME``), a model run of ``model/murphi/run_models.sh``, an RTL
