@@ -64,7 +64,12 @@ TOP_STAGES = 2_1_floorplan 2_2_pdn 2_3_scan 3_place 4_cts 5_route 6_final
 $(foreach stage,$(TOP_STAGES),$(eval $(TOP_BUILD)/$(stage).sha: STAMP_FILES += $(SHARD_VIEW_FILES)))
 $(TOP_BUILD)/6_final.sha: STAMP_FILES += $(SHARD_VIEWS)/fte_shard_power_slow.txt
 $(TOP_BUILD)/2_1_floorplan.sha: | $(SHARD_VIEW_FILES)
-$(TOP_STAGES:%=$(TOP_BUILD)/%.odb) $(TOP_BUILD)/%.png $(SHARD_VIEW_FILES): PNR_THREADS = $(TOP_THREADS)
+# private, so that a shard stage that a top target pulls in keeps the shard's
+# own thread count and repeats exactly
+$(TOP_STAGES:%=$(TOP_BUILD)/%.odb) $(TOP_BUILD)/%.png: private PNR_THREADS = $(TOP_THREADS)
+ifneq ($(SHARD_ABSTRACT_SOURCE),)
+$(SHARD_VIEW_FILES): private PNR_THREADS = $(TOP_THREADS)
+endif
 
 # layout picture
 $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb flow/fte_top/picture.tcl
