@@ -107,6 +107,7 @@ ECO_TOP_GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_
 $(ECO_TOP_BUILD)/6_final.def: $(TOP_BUILD)/6_final.def
 	mkdir -p $(ECO_TOP_BUILD)
 	cp $< $@
+	cmp $< $@
 $(ECO_TOP_BUILD)/6_final.gds: $(ECO_TOP_BUILD)/6_final.def $(ECO_BUILD)/6_final.odb $(ECO_VIEWS) flow/gds_merge.py
 	$(PYTHON_EXE) flow/gds_merge.py --def $(ECO_TOP_BUILD)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(ECO_TOP_LEFS:%=--lef %) $(ECO_TOP_GDS_FILES:%=--gds %) --top fte_top --allow-empty 'fakeram*' \

@@ -44,3 +44,36 @@ on the frozen RTL end in BENCH FAIL with 40 errors. ``signoff run
 signoff/fte_shard_eco.toml`` gave SIGNOFF PASS with its [frozen] table (ports,
 pins, pin order, outline, placement and clock tree kept) and the 3% goals. The
 Murphi models were not rerun on the patched RTL; their late-change mode passes.
+
+Top and flat timing after the ECO
+---------------------------------
+
+The top's layout is kept as it is (its DEF is a byte copy of the frozen top's)
+and its GDS is merged again around the ECO shard. The first whole sign-off run
+of ``fte_top_eco`` passed 29 checks and failed only ``frozen``, because a
+[frozen] table whose start is a byte copy of the final layout is refused
+("frozen.start is the final layout itself"). The table was taken out of the
+top's ECO configuration, with the reason written there, and the copy is
+compared by make instead.
+
+Flat timing across both levels with the ECO shard's netlist and parasitics in
+all four placements:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - func, SS
+     - +67.1
+     - +24.7
+   * - func, FF
+     -
+     - +8.6
+   * - shift, SS
+     - +5,248
+     - +24.7
+   * - shift, FF
+     -
+     - +8.6

@@ -45,3 +45,19 @@ fte_top,setup_slack_ns,0.050067
 fte_top,synth_cells,15427
 fte_top,timed_endpoints,26770
 fte_top,wire_length_um,280061
+fte_top_eco,bench_cycles,7081
+fte_top_eco,bench_lookup_latency_cycles,11
+fte_top_eco,bench_ops_per_cycle,1.653
+fte_top_eco,cell_area_um2,3728.43
+fte_top_eco,core_area_um2,88541.5
+fte_top_eco,die_area_um2,89906.5
+fte_top_eco,excepted_endpoints,236
+fte_top_eco,exceptions,20
+fte_top_eco,hold_slack_ns,0.011796
+fte_top_eco,max_delays_ns,12.909
+fte_top_eco,period_ns,0.909
+fte_top_eco,power_mw,159.922
+fte_top_eco,setup_slack_ns,0.050067
+fte_top_eco,synth_cells,15427
+fte_top_eco,timed_endpoints,26770
+fte_top_eco,wire_length_um,280061

@@ -12,11 +12,11 @@ synth = "build/fte_top/1_synth.v"
 def = "build/fte_top_eco/6_final.def"
 gds = "build/fte_top_eco/6_final.gds"
 
-# the top's own layout is not touched by the late change: only the shard
-# copies inside it are the ECO build
-[frozen]
-start = "build/fte_top/6_final.def"
-keep = ["logic", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The top's own layout is not touched by the late change: its DEF is a byte
+# copy of the frozen top's (eco/eco.mk compares them), so a [frozen] table has
+# nothing to compare here, and the sign-off command refuses a start that is the
+# final layout itself. The change is held to its bounds in the shard's own ECO
+# configuration.
 
 [[macro]]
 name = "fakeram_256x128"
