@@ -30,14 +30,15 @@ typical-only Liberty views and are estimates.
 | Channel between shards | at most 12 um | 11.84 um | own check, `make check-targets` |
 | SLVT share | at most 25% of cells | 0% | own check, `make check-targets` |
 | Static IR drop per rail | 3%, shared 1% shard and 2% top | shard 0.41%, top 1.79%, sum 2.2% | sign-off, both levels |
-| Late change | at most 3% of the shard's instances | 19 added, 18 removed of 15,056 (0.13%) | sign-off, `fte_shard_eco` |
+| Late change | at most 3% of the shard's instances; every level signs off again | 19 added, 18 removed of 15,056 (0.13%); shard setup +84.4 ps, hold +8.6 ps; flat func setup +67.1 ps, hold +8.6 ps | sign-off, `fte_shard_eco` and `fte_top_eco`; flat timing after the ECO |
 | DRC and LVS | no class beyond a stock block's | clean (sampled windows) | sign-off, both levels |
 | Flat timing across both levels | no negative slack | func setup +67.9 ps at SS, hold +25.4 ps at SS and +8.6 ps at FF; shift met | own check, `make check-flat-timing` |
 
-Status at this commit: `fte_shard` and `fte_shard_eco` give SIGNOFF PASS.
-`fte_top` gives SIGNOFF PASS with every check, and the top around the ECO
-shard (`fte_top_eco`) is in its sign-off run. The RTL is frozen at commit
-3c95ab5. The design is not signed off while the items in `signoff/pending` stand: the shard utilization is one point
+Status at this commit: whole sign-off runs give SIGNOFF PASS for `fte_shard`,
+`fte_top`, the ECO shard `fte_shard_eco` and the top around it `fte_top_eco`
+(verdict lines in `runs/signoff_*.txt`), and flat timing passes before and after
+the ECO. These runs were made on the layouts of the 92 x 184 um shard outline.
+The RTL is frozen at commit 3c95ab5. The design is not signed off while the items in `signoff/pending` stand: the shard utilization is one point
 under 54% until every level is rebuilt on the 91.1 x 182.2 um outline, and the
 locked planned cell counts are twice the requirements' estimates. The design
 holds 63,710 cells at all levels, against the plan's estimate of about 110,000,
