@@ -44,6 +44,30 @@ locked planned cell counts are twice the requirements' estimates. The design
 holds 63,710 cells at all levels, against the plan's estimate of about 110,000,
 because the shard synthesizes to 12,077 cells rather than 24,000.
 
+## Known weaknesses
+
+- The floorplan and scan check (`flow/checks/check_floorplan.tcl`) follows scan
+  links through buffers only, so on the routed shard it misreads two links
+  that repair split with inverter pairs, and its layer check stops on routed
+  wires. CI runs it on the placed shard; the scan shift simulation covers the
+  routed chains.
+- Eight mutants survive the bench, each listed with its reason in
+  `tb/README.rst`; the bars of the sign-off command are met at both levels.
+- DRC is judged on sampled windows (38 of 190 in the shard, 190 of 946 in the
+  top), as the sign-off command samples dies of this size.
+- The scan bypass of the reset synchronizer is a multiplexer written as `?:`.
+  It passes because `core_rst_n` is not named a reset in synthesis; a bypass
+  cell behind a wrapper would not depend on that.
+- The crossings listed as `other` (the synchronous capture of `hresetn` and
+  both resets in shift mode) rest on their written reasons, and shift mode is
+  not searched for crossings.
+- Flat timing judges setup at SS and hold at SS and FF; setup at FF is not
+  judged there.
+- The func-mode budgets of the scan ports and of `core_rst_n` (100 ps) are the
+  project's choice, because the specification gives them only in shift mode.
+- The Murphi models leave out the spine, response back-pressure, ages,
+  counters, FULL, resets and levels above 2 (`model/murphi/README.rst`).
+
 ## Use
 
 The test command is `.ci/run`, which installs what it needs and calls
