@@ -16,8 +16,8 @@ FLOW_LIBRARY = $(wildcard flow/lib/*.tcl) tools/tools.mk
 
 fte_shard_RESETS = rst_n
 fte_shard_SETTINGS = SHARD_WIDTH=$(SHARD_WIDTH) SHARD_HEIGHT=$(SHARD_HEIGHT)
-SHARD_WIDTH ?= 92.0
-SHARD_HEIGHT ?= 184.0
+SHARD_WIDTH ?= 91.1
+SHARD_HEIGHT ?= 182.2
 export SHARD_WIDTH SHARD_HEIGHT
 
 # stage NAME SCRIPT INPUT OUTPUT for block $(1)

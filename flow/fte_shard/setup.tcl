@@ -9,8 +9,8 @@ set macro_masters {fakeram_256x128 fakeram7_256x32}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DHL* DLL* DFFL*}
 
 # outline, twice as tall as wide; taken from the first full pass
-set die_width [expr {[info exists ::env(SHARD_WIDTH)] ? $::env(SHARD_WIDTH) : 92.0}]
-set die_height [expr {[info exists ::env(SHARD_HEIGHT)] ? $::env(SHARD_HEIGHT) : 184.0}]
+set die_width [expr {[info exists ::env(SHARD_WIDTH)] ? $::env(SHARD_WIDTH) : 91.1}]
+set die_height [expr {[info exists ::env(SHARD_HEIGHT)] ? $::env(SHARD_HEIGHT) : 182.2}]
 set core_margin 1.08
 
 # macros
