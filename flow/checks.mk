@@ -24,9 +24,15 @@ define require
 endef
 
 .PHONY: check-flat-timing check-scan-shift check-scan-shift-fte_shard check-scan-shift-fte_top \
-  check-xprop check-xprop-rtl check-xprop-synth check-xprop-final check-targets test-own-checks own-checks
+  check-xprop check-xprop-rtl check-xprop-synth check-xprop-final check-targets test-own-checks own-checks \
+  check-floorplan-routed
 
-own-checks: check-flat-timing check-scan-shift check-xprop check-targets
+own-checks: check-flat-timing check-scan-shift check-xprop check-targets check-floorplan-routed
+
+# floorplan and scan targets on the routed shard
+check-floorplan-routed:
+	$(call require,$(BUILD)/fte_shard/6_final.odb,check_floorplan)
+	$(MAKE) fte_shard-check-floorplan CHECK_STAGE=6_final
 
 # flat timing
 # Each mode and corner runs in a session of its own. Every session runs, and

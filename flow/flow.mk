@@ -84,7 +84,7 @@ fte_shard_PLACE_CASES = unconstrained:check_setup.found.faults unmatched:constra
   macro_overlap:illegal.placements supply_open:supply.pins.unconnected
 fte_shard_FLOORPLAN_CASES = floorplan_utilization:FAIL.utilization floorplan_orientation:FAIL.macros \
   floorplan_keepout:FAIL.keepouts floorplan_pin_order:FAIL.pins floorplan_chains:FAIL.chains \
-  floorplan_synchronizer:FAIL.chains floorplan_layers:FAIL.layers
+  floorplan_synchronizer:FAIL.chains floorplan_layers:FAIL.layers floorplan_wire_layer:is.routed.on.M7
 
 # expect_failure LOG WORDS: the run before it must have failed and printed the words
 define expect_failure

@@ -217,7 +217,7 @@ foreach inst [$block getInsts] {
     dict set scan_flops [$inst getName] 0
   }
 }
-# scan inputs reached from a net, through buffers that repair may add
+# scan inputs reached from a net, through buffers and inverter pairs that repair may add
 proc scan_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -226,7 +226,7 @@ proc scan_loads {net} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|HB)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
       foreach term [$inst getITerms] {
         if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
           lappend found {*}[scan_loads [$term getNet]]
@@ -243,7 +243,7 @@ proc reaches_port {net name} {
     }
   }
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} continue
     foreach term [[$iterm getInst] getITerms] {
       if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [reaches_port [$term getNet] $name]} {
         return 1
@@ -316,11 +316,13 @@ set top_level [[[ord::get_db_tech] findLayer $top_routing_layer] getRoutingLevel
 if {[lindex [split $routing_layers -] end] ne $top_routing_layer} {
   lappend faults "the flow routes on $routing_layers"
 }
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
       if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
         lappend faults "[$net getName] is routed on [$layer getName]"
         break

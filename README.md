@@ -46,11 +46,6 @@ because the shard synthesizes to 12,077 cells rather than 24,000.
 
 ## Known weaknesses
 
-- The floorplan and scan check (`flow/checks/check_floorplan.tcl`) follows scan
-  links through buffers only, so on the routed shard it misreads two links
-  that repair split with inverter pairs, and its layer check stops on routed
-  wires. CI runs it on the placed shard; the scan shift simulation covers the
-  routed chains.
 - Eight mutants survive the bench, each listed with its reason in
   `tb/README.rst`; the bars of the sign-off command are met at both levels.
 - DRC is judged on sampled windows (38 of 190 in the shard, 190 of 946 in the
