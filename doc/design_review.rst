@@ -92,5 +92,5 @@ fix, and the run records say whether it did.
    * - S5
      - The top's IR-drop check has no load for the four shards. The top's locked limits have no power entry, and the only figure, 17.5 mW, leaves out the shard's cells.
      - medium
-     - The sign-off command loads each instance of a hardened block with the power of that block's own sign-off run unless a ``macro_mw`` entry says otherwise, so no entry is written. Each shard carries 37.97 mW, its workload power with SRAMs, cells and clock tree, which is 151.9 mW of the top's 159.9 mW. The ECO build's shard run gives 37.98 mW.
-     - the top's IR-drop check (1.79% against 2%) and the targets check, which adds the shard's 0.41% for 2.2% against 3% (run record: Top first pass)
+     - The sign-off command loads each instance of a hardened block with the power of that block's own sign-off run unless a ``macro_mw`` entry says otherwise, so no entry is written. Each shard carries 37.99 mW, its workload power with SRAMs, cells and clock tree, which is 152.0 mW of the top's 159.4 mW. The ECO build's shard run gives 38.00 mW (sign-off runs at commit 67f0c4d).
+     - the top's IR-drop check (1.60% against 2%) and the targets check, which adds the shard's 0.58% for 2.18% against 3% (run record: Shard outline for 54% utilization)

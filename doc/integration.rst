@@ -138,15 +138,15 @@ bump points on M9, 50 um apart for each rail, and reaches each shard's M6 power
 pins through M7 vias. The static IR-drop budget of 3% per rail is split into
 1% inside the shard and 2% from the bumps to the shard pins, because the drops
 add. The macros alone draw 17.5 mW a shard (estimates from typical views). The
-shard's own sign-off run measured 37.97 mW a shard under the sustained
+shard's own sign-off run measured 37.99 mW a shard under the sustained
 workload, SRAMs, cells and clock tree together, and the top's IR-drop check
-loads each placement with it. The shard read 0.41% of drop and the top 1.79%.
+loads each placement with it. The shard read 0.58% of drop and the top 1.60%
+(sign-off runs of the rebuild at commit 67f0c4d).
 
 Open items
 ----------
 
-The signed-off build uses a shard outline of 92 x 184 um and a die of 214.0 x
-420.1 um, at 53.0% shard utilization. The outline for 54% is 91.1 x 182.2 um,
-which makes the die 212.2 x 416.4 um. Every level is still to be rebuilt and
-signed off on it, so an integrator should plan for the smaller outline.
-``signoff/pending`` lists every open item with its figure.
+The signed-off build uses a shard outline of 91.1 x 182.2 um and a die of
+212.22 x 416.61 um, at 54.2% shard utilization. Every level and the ECO build give SIGNOFF PASS.
+``signoff/pending`` lists the one open item, the locked planned cell counts,
+with its figure.

@@ -480,10 +480,11 @@ read 8,648 um2 of cells, taps and macros over a core of 16,318 um2 on the routed
 shard, or 53.0%. For 54% the core must be 8,648 / 0.54 = 16,015 um2. The core
 lies 1.08 um inside the die on every side, so ``(W - 2.16)(2W - 2.16) =
 16,015`` gives W = 91.1 um and H = 182.2 um. The outline for RTL freeze is
-therefore 91.1 x 182.2 um, and the top's die becomes 212.2 x 416.4 um. A trial
-of the shard flow in that outline read 54.2% with 96 ps of setup slack (run
-record: Shard outline for 54% utilization). The signed-off build of every
-level still uses 92 x 184 um and is rebuilt on the new outline next.
+therefore 91.1 x 182.2 um. The top's die follows from the shard's abstract and
+the site grid as 212.22 x 416.61 um, with channels of 11.91 um between the
+shards of each side and a spine of 27.86 um. Every level is built on this
+outline. Its routed shard reads 54.2% (run record: Shard outline for 54%
+utilization).
 
 RTL freeze
 ~~~~~~~~~~
@@ -502,7 +503,7 @@ mesh reaches the shards' M6 pins through M7 vias and is fed at bump points on
 M9, 50 um apart for each rail. The static IR-drop budget of 3% per rail is
 split into 1% for the shard and 2% for the top, because their drops add. The
 macros draw 17.5 mW a shard. The top's check loads each shard instance with
-the power of the shard's own sign-off run under the sustained workload (37.97
+the power of the shard's own sign-off run under the sustained workload (37.99
 mW with SRAMs, cells and clock tree).
 
 Budgets

@@ -78,7 +78,57 @@ the level without fill, in um2; utilization counts macros and taps too.
      - 0
      - 19 cells added, 18 removed
      - Late change as an ECO
+   * - rebuild on 91.1 x 182.2 um, ``make signoff`` from an empty build folder at commit 67f0c4d
+     - shard
+     - sign-off, SIGNOFF PASS
+     - +101.9
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 2,617, 54.2%
+     - Shard outline for 54% utilization
+   * - the same run, late change ECO
+     - shard
+     - sign-off, SIGNOFF PASS
+     - +101.5
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 19 cells added, 18 removed
+     - Late change as an ECO
+   * - the same run
+     - top
+     - sign-off, SIGNOFF PASS
+     - +39.4
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 3,704, 80.7%
+     - Shard outline for 54% utilization
+   * - the same run, top around the ECO shard
+     - top
+     - sign-off, SIGNOFF PASS
+     - +39.4
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 3,704, 80.7%
+     - Late change as an ECO
+   * - the same run, flat timing of both levels before and after the ECO
+     - top and four shards
+     - own check, pass
+     - +38.7
+     - 0
+     - +9.6
+     -
+     -
+     -
+     - Shard outline for 54% utilization
 
 ``signoff.csv`` holds the figures that the sign-off command recorded, and the
 ``signoff_*.txt`` files hold the verdict lines of the whole runs. The pictures
-are of the placed shard and top of the first pass and of the routed top.
+are of the placed and routed shard and top of the rebuild on 91.1 x 182.2 um.

@@ -1,4 +1,4 @@
 # written by flow/fte_top/pdn.tcl, the power grid stage of the top
 [power]
-sources.VDD = [["M9", 62.480, 2.060], ["M9", 62.480, 10.060], ["M9", 62.480, 18.060], ["M9", 51.680, 2.060], ["M9", 51.680, 10.060], ["M9", 51.680, 18.060], ["M9", 62.480, 52.060], ["M9", 62.480, 60.060], ["M9", 62.480, 68.060], ["M9", 51.680, 52.060], ["M9", 51.680, 60.060], ["M9", 51.680, 68.060], ["M9", 62.480, 102.060], ["M9", 62.480, 110.060], ["M9", 62.480, 118.060], ["M9", 51.680, 102.060], ["M9", 51.680, 110.060], ["M9", 51.680, 118.060], ["M9", 62.480, 152.060], ["M9", 62.480, 160.060], ["M9", 62.480, 168.060], ["M9", 51.680, 152.060], ["M9", 51.680, 160.060], ["M9", 51.680, 168.060], ["M9", 62.480, 202.060], ["M9", 62.480, 210.060], ["M9", 62.480, 218.060], ["M9", 51.680, 202.060], ["M9", 51.680, 210.060], ["M9", 51.680, 218.060], ["M9", 62.480, 252.060], ["M9", 62.480, 260.060], ["M9", 62.480, 268.060], ["M9", 51.680, 252.060], ["M9", 51.680, 260.060], ["M9", 51.680, 268.060], ["M9", 62.480, 302.060], ["M9", 62.480, 310.060], ["M9", 62.480, 318.060], ["M9", 51.680, 302.060], ["M9", 51.680, 310.060], ["M9", 51.680, 318.060], ["M9", 62.480, 352.060], ["M9", 62.480, 360.060], ["M9", 62.480, 368.060], ["M9", 51.680, 352.060], ["M9", 51.680, 360.060], ["M9", 51.680, 368.060], ["M9", 62.480, 402.060], ["M9", 62.480, 410.060], ["M9", 62.480, 418.060], ["M9", 51.680, 402.060], ["M9", 51.680, 410.060], ["M9", 51.680, 418.060], ["M9", 105.680, 2.060], ["M9", 105.680, 10.060], ["M9", 105.680, 18.060], ["M9", 105.680, 52.060], ["M9", 105.680, 60.060], ["M9", 105.680, 68.060], ["M9", 105.680, 102.060], ["M9", 105.680, 110.060], ["M9", 105.680, 118.060], ["M9", 105.680, 152.060], ["M9", 105.680, 160.060], ["M9", 105.680, 168.060], ["M9", 105.680, 202.060], ["M9", 105.680, 210.060], ["M9", 105.680, 218.060], ["M9", 105.680, 252.060], ["M9", 105.680, 260.060], ["M9", 105.680, 268.060], ["M9", 105.680, 302.060], ["M9", 105.680, 310.060], ["M9", 105.680, 318.060], ["M9", 105.680, 352.060], ["M9", 105.680, 360.060], ["M9", 105.680, 368.060], ["M9", 105.680, 402.060], ["M9", 105.680, 410.060], ["M9", 105.680, 418.060], ["M9", 159.680, 2.060], ["M9", 159.680, 10.060], ["M9", 159.680, 18.060], ["M9", 159.680, 52.060], ["M9", 159.680, 60.060], ["M9", 159.680, 68.060], ["M9", 159.680, 102.060], ["M9", 159.680, 110.060], ["M9", 159.680, 118.060], ["M9", 159.680, 152.060], ["M9", 159.680, 160.060], ["M9", 159.680, 168.060], ["M9", 159.680, 202.060], ["M9", 159.680, 210.060], ["M9", 159.680, 218.060], ["M9", 159.680, 252.060], ["M9", 159.680, 260.060], ["M9", 159.680, 268.060], ["M9", 159.680, 302.060], ["M9", 159.680, 310.060], ["M9", 159.680, 318.060], ["M9", 159.680, 352.060], ["M9", 159.680, 360.060], ["M9", 159.680, 368.060], ["M9", 159.680, 402.060], ["M9", 159.680, 410.060], ["M9", 159.680, 418.060]]
-sources.VSS = [["M9", 35.480, 27.060], ["M9", 35.480, 35.060], ["M9", 35.480, 43.060], ["M9", 24.680, 27.060], ["M9", 24.680, 35.060], ["M9", 24.680, 43.060], ["M9", 35.480, 77.060], ["M9", 35.480, 85.060], ["M9", 35.480, 93.060], ["M9", 24.680, 77.060], ["M9", 24.680, 85.060], ["M9", 24.680, 93.060], ["M9", 35.480, 127.060], ["M9", 35.480, 135.060], ["M9", 35.480, 143.060], ["M9", 24.680, 127.060], ["M9", 24.680, 135.060], ["M9", 24.680, 143.060], ["M9", 35.480, 177.060], ["M9", 35.480, 185.060], ["M9", 35.480, 193.060], ["M9", 24.680, 177.060], ["M9", 24.680, 185.060], ["M9", 24.680, 193.060], ["M9", 35.480, 227.060], ["M9", 35.480, 235.060], ["M9", 35.480, 243.060], ["M9", 24.680, 227.060], ["M9", 24.680, 235.060], ["M9", 24.680, 243.060], ["M9", 35.480, 277.060], ["M9", 35.480, 285.060], ["M9", 35.480, 293.060], ["M9", 24.680, 277.060], ["M9", 24.680, 285.060], ["M9", 24.680, 293.060], ["M9", 35.480, 327.060], ["M9", 35.480, 335.060], ["M9", 35.480, 343.060], ["M9", 24.680, 327.060], ["M9", 24.680, 335.060], ["M9", 24.680, 343.060], ["M9", 35.480, 377.060], ["M9", 35.480, 385.060], ["M9", 35.480, 393.060], ["M9", 24.680, 377.060], ["M9", 24.680, 385.060], ["M9", 24.680, 393.060], ["M9", 89.480, 27.060], ["M9", 89.480, 35.060], ["M9", 89.480, 43.060], ["M9", 78.680, 27.060], ["M9", 78.680, 35.060], ["M9", 78.680, 43.060], ["M9", 89.480, 77.060], ["M9", 89.480, 85.060], ["M9", 89.480, 93.060], ["M9", 78.680, 77.060], ["M9", 78.680, 85.060], ["M9", 78.680, 93.060], ["M9", 89.480, 127.060], ["M9", 89.480, 135.060], ["M9", 89.480, 143.060], ["M9", 78.680, 127.060], ["M9", 78.680, 135.060], ["M9", 78.680, 143.060], ["M9", 89.480, 177.060], ["M9", 89.480, 185.060], ["M9", 89.480, 193.060], ["M9", 78.680, 177.060], ["M9", 78.680, 185.060], ["M9", 78.680, 193.060], ["M9", 89.480, 227.060], ["M9", 89.480, 235.060], ["M9", 89.480, 243.060], ["M9", 78.680, 227.060], ["M9", 78.680, 235.060], ["M9", 78.680, 243.060], ["M9", 89.480, 277.060], ["M9", 89.480, 285.060], ["M9", 89.480, 293.060], ["M9", 78.680, 277.060], ["M9", 78.680, 285.060], ["M9", 78.680, 293.060], ["M9", 89.480, 327.060], ["M9", 89.480, 335.060], ["M9", 89.480, 343.060], ["M9", 78.680, 327.060], ["M9", 78.680, 335.060], ["M9", 78.680, 343.060], ["M9", 89.480, 377.060], ["M9", 89.480, 385.060], ["M9", 89.480, 393.060], ["M9", 78.680, 377.060], ["M9", 78.680, 385.060], ["M9", 78.680, 393.060], ["M9", 132.680, 27.060], ["M9", 132.680, 35.060], ["M9", 132.680, 43.060], ["M9", 132.680, 77.060], ["M9", 132.680, 85.060], ["M9", 132.680, 93.060], ["M9", 132.680, 127.060], ["M9", 132.680, 135.060], ["M9", 132.680, 143.060], ["M9", 132.680, 177.060], ["M9", 132.680, 185.060], ["M9", 132.680, 193.060], ["M9", 132.680, 227.060], ["M9", 132.680, 235.060], ["M9", 132.680, 243.060], ["M9", 132.680, 277.060], ["M9", 132.680, 285.060], ["M9", 132.680, 293.060], ["M9", 132.680, 327.060], ["M9", 132.680, 335.060], ["M9", 132.680, 343.060], ["M9", 132.680, 377.060], ["M9", 132.680, 385.060], ["M9", 132.680, 393.060], ["M9", 186.680, 27.060], ["M9", 186.680, 35.060], ["M9", 186.680, 43.060], ["M9", 175.880, 27.060], ["M9", 175.880, 35.060], ["M9", 175.880, 43.060], ["M9", 186.680, 77.060], ["M9", 186.680, 85.060], ["M9", 186.680, 93.060], ["M9", 175.880, 77.060], ["M9", 175.880, 85.060], ["M9", 175.880, 93.060], ["M9", 186.680, 127.060], ["M9", 186.680, 135.060], ["M9", 186.680, 143.060], ["M9", 175.880, 127.060], ["M9", 175.880, 135.060], ["M9", 175.880, 143.060], ["M9", 186.680, 177.060], ["M9", 186.680, 185.060], ["M9", 186.680, 193.060], ["M9", 175.880, 177.060], ["M9", 175.880, 185.060], ["M9", 175.880, 193.060], ["M9", 186.680, 227.060], ["M9", 186.680, 235.060], ["M9", 186.680, 243.060], ["M9", 175.880, 227.060], ["M9", 175.880, 235.060], ["M9", 175.880, 243.060], ["M9", 186.680, 277.060], ["M9", 186.680, 285.060], ["M9", 186.680, 293.060], ["M9", 175.880, 277.060], ["M9", 175.880, 285.060], ["M9", 175.880, 293.060], ["M9", 186.680, 327.060], ["M9", 186.680, 335.060], ["M9", 186.680, 343.060], ["M9", 175.880, 327.060], ["M9", 175.880, 335.060], ["M9", 175.880, 343.060], ["M9", 186.680, 377.060], ["M9", 186.680, 385.060], ["M9", 186.680, 393.060], ["M9", 175.880, 377.060], ["M9", 175.880, 385.060], ["M9", 175.880, 393.060]]
+sources.VDD = [["M9", 62.480, 8.305], ["M9", 62.480, 16.305], ["M9", 51.680, 8.305], ["M9", 51.680, 16.305], ["M9", 62.480, 50.305], ["M9", 62.480, 58.305], ["M9", 62.480, 66.305], ["M9", 51.680, 50.305], ["M9", 51.680, 58.305], ["M9", 51.680, 66.305], ["M9", 62.480, 100.305], ["M9", 62.480, 108.305], ["M9", 62.480, 116.305], ["M9", 51.680, 100.305], ["M9", 51.680, 108.305], ["M9", 51.680, 116.305], ["M9", 62.480, 150.305], ["M9", 62.480, 158.305], ["M9", 62.480, 166.305], ["M9", 51.680, 150.305], ["M9", 51.680, 158.305], ["M9", 51.680, 166.305], ["M9", 62.480, 200.305], ["M9", 62.480, 208.305], ["M9", 62.480, 216.305], ["M9", 51.680, 200.305], ["M9", 51.680, 208.305], ["M9", 51.680, 216.305], ["M9", 62.480, 250.305], ["M9", 62.480, 258.305], ["M9", 62.480, 266.305], ["M9", 51.680, 250.305], ["M9", 51.680, 258.305], ["M9", 51.680, 266.305], ["M9", 62.480, 300.305], ["M9", 62.480, 308.305], ["M9", 62.480, 316.305], ["M9", 51.680, 300.305], ["M9", 51.680, 308.305], ["M9", 51.680, 316.305], ["M9", 62.480, 350.305], ["M9", 62.480, 358.305], ["M9", 62.480, 366.305], ["M9", 51.680, 350.305], ["M9", 51.680, 358.305], ["M9", 51.680, 366.305], ["M9", 62.480, 400.305], ["M9", 62.480, 408.305], ["M9", 51.680, 400.305], ["M9", 51.680, 408.305], ["M9", 105.680, 8.305], ["M9", 105.680, 16.305], ["M9", 105.680, 50.305], ["M9", 105.680, 58.305], ["M9", 105.680, 66.305], ["M9", 105.680, 100.305], ["M9", 105.680, 108.305], ["M9", 105.680, 116.305], ["M9", 105.680, 150.305], ["M9", 105.680, 158.305], ["M9", 105.680, 166.305], ["M9", 105.680, 200.305], ["M9", 105.680, 208.305], ["M9", 105.680, 216.305], ["M9", 105.680, 250.305], ["M9", 105.680, 258.305], ["M9", 105.680, 266.305], ["M9", 105.680, 300.305], ["M9", 105.680, 308.305], ["M9", 105.680, 316.305], ["M9", 105.680, 350.305], ["M9", 105.680, 358.305], ["M9", 105.680, 366.305], ["M9", 105.680, 400.305], ["M9", 105.680, 408.305], ["M9", 159.680, 8.305], ["M9", 159.680, 16.305], ["M9", 148.880, 8.305], ["M9", 148.880, 16.305], ["M9", 159.680, 50.305], ["M9", 159.680, 58.305], ["M9", 159.680, 66.305], ["M9", 148.880, 50.305], ["M9", 148.880, 58.305], ["M9", 148.880, 66.305], ["M9", 159.680, 100.305], ["M9", 159.680, 108.305], ["M9", 159.680, 116.305], ["M9", 148.880, 100.305], ["M9", 148.880, 108.305], ["M9", 148.880, 116.305], ["M9", 159.680, 150.305], ["M9", 159.680, 158.305], ["M9", 159.680, 166.305], ["M9", 148.880, 150.305], ["M9", 148.880, 158.305], ["M9", 148.880, 166.305], ["M9", 159.680, 200.305], ["M9", 159.680, 208.305], ["M9", 159.680, 216.305], ["M9", 148.880, 200.305], ["M9", 148.880, 208.305], ["M9", 148.880, 216.305], ["M9", 159.680, 250.305], ["M9", 159.680, 258.305], ["M9", 159.680, 266.305], ["M9", 148.880, 250.305], ["M9", 148.880, 258.305], ["M9", 148.880, 266.305], ["M9", 159.680, 300.305], ["M9", 159.680, 308.305], ["M9", 159.680, 316.305], ["M9", 148.880, 300.305], ["M9", 148.880, 308.305], ["M9", 148.880, 316.305], ["M9", 159.680, 350.305], ["M9", 159.680, 358.305], ["M9", 159.680, 366.305], ["M9", 148.880, 350.305], ["M9", 148.880, 358.305], ["M9", 148.880, 366.305], ["M9", 159.680, 400.305], ["M9", 159.680, 408.305], ["M9", 148.880, 400.305], ["M9", 148.880, 408.305]]
+sources.VSS = [["M9", 35.480, 25.305], ["M9", 35.480, 33.305], ["M9", 35.480, 41.305], ["M9", 24.680, 25.305], ["M9", 24.680, 33.305], ["M9", 24.680, 41.305], ["M9", 35.480, 75.305], ["M9", 35.480, 83.305], ["M9", 35.480, 91.305], ["M9", 24.680, 75.305], ["M9", 24.680, 83.305], ["M9", 24.680, 91.305], ["M9", 35.480, 125.305], ["M9", 35.480, 133.305], ["M9", 35.480, 141.305], ["M9", 24.680, 125.305], ["M9", 24.680, 133.305], ["M9", 24.680, 141.305], ["M9", 35.480, 175.305], ["M9", 35.480, 183.305], ["M9", 35.480, 191.305], ["M9", 24.680, 175.305], ["M9", 24.680, 183.305], ["M9", 24.680, 191.305], ["M9", 35.480, 225.305], ["M9", 35.480, 233.305], ["M9", 35.480, 241.305], ["M9", 24.680, 225.305], ["M9", 24.680, 233.305], ["M9", 24.680, 241.305], ["M9", 35.480, 275.305], ["M9", 35.480, 283.305], ["M9", 35.480, 291.305], ["M9", 24.680, 275.305], ["M9", 24.680, 283.305], ["M9", 24.680, 291.305], ["M9", 35.480, 325.305], ["M9", 35.480, 333.305], ["M9", 35.480, 341.305], ["M9", 24.680, 325.305], ["M9", 24.680, 333.305], ["M9", 24.680, 341.305], ["M9", 35.480, 375.305], ["M9", 35.480, 383.305], ["M9", 35.480, 391.305], ["M9", 24.680, 375.305], ["M9", 24.680, 383.305], ["M9", 24.680, 391.305], ["M9", 78.680, 25.305], ["M9", 78.680, 33.305], ["M9", 78.680, 41.305], ["M9", 78.680, 75.305], ["M9", 78.680, 83.305], ["M9", 78.680, 91.305], ["M9", 78.680, 125.305], ["M9", 78.680, 133.305], ["M9", 78.680, 141.305], ["M9", 78.680, 175.305], ["M9", 78.680, 183.305], ["M9", 78.680, 191.305], ["M9", 78.680, 225.305], ["M9", 78.680, 233.305], ["M9", 78.680, 241.305], ["M9", 78.680, 275.305], ["M9", 78.680, 283.305], ["M9", 78.680, 291.305], ["M9", 78.680, 325.305], ["M9", 78.680, 333.305], ["M9", 78.680, 341.305], ["M9", 78.680, 375.305], ["M9", 78.680, 383.305], ["M9", 78.680, 391.305], ["M9", 132.680, 25.305], ["M9", 132.680, 33.305], ["M9", 132.680, 41.305], ["M9", 132.680, 75.305], ["M9", 132.680, 83.305], ["M9", 132.680, 91.305], ["M9", 132.680, 125.305], ["M9", 132.680, 133.305], ["M9", 132.680, 141.305], ["M9", 132.680, 175.305], ["M9", 132.680, 183.305], ["M9", 132.680, 191.305], ["M9", 132.680, 225.305], ["M9", 132.680, 233.305], ["M9", 132.680, 241.305], ["M9", 132.680, 275.305], ["M9", 132.680, 283.305], ["M9", 132.680, 291.305], ["M9", 132.680, 325.305], ["M9", 132.680, 333.305], ["M9", 132.680, 341.305], ["M9", 132.680, 375.305], ["M9", 132.680, 383.305], ["M9", 132.680, 391.305], ["M9", 186.680, 25.305], ["M9", 186.680, 33.305], ["M9", 186.680, 41.305], ["M9", 175.880, 25.305], ["M9", 175.880, 33.305], ["M9", 175.880, 41.305], ["M9", 186.680, 75.305], ["M9", 186.680, 83.305], ["M9", 186.680, 91.305], ["M9", 175.880, 75.305], ["M9", 175.880, 83.305], ["M9", 175.880, 91.305], ["M9", 186.680, 125.305], ["M9", 186.680, 133.305], ["M9", 186.680, 141.305], ["M9", 175.880, 125.305], ["M9", 175.880, 133.305], ["M9", 175.880, 141.305], ["M9", 186.680, 175.305], ["M9", 186.680, 183.305], ["M9", 186.680, 191.305], ["M9", 175.880, 175.305], ["M9", 175.880, 183.305], ["M9", 175.880, 191.305], ["M9", 186.680, 225.305], ["M9", 186.680, 233.305], ["M9", 186.680, 241.305], ["M9", 175.880, 225.305], ["M9", 175.880, 233.305], ["M9", 175.880, 241.305], ["M9", 186.680, 275.305], ["M9", 186.680, 283.305], ["M9", 186.680, 291.305], ["M9", 175.880, 275.305], ["M9", 175.880, 283.305], ["M9", 175.880, 291.305], ["M9", 186.680, 325.305], ["M9", 186.680, 333.305], ["M9", 186.680, 341.305], ["M9", 175.880, 325.305], ["M9", 175.880, 333.305], ["M9", 175.880, 341.305], ["M9", 186.680, 375.305], ["M9", 186.680, 383.305], ["M9", 186.680, 391.305], ["M9", 175.880, 375.305], ["M9", 175.880, 383.305], ["M9", 175.880, 391.305]]

@@ -13,35 +13,38 @@ partition placed four times (the west pair mirrored) on a central spine.
 
 ## Targets and results
 
-Figures come from whole sign-off runs of the commit that this README is part
-of, recorded in `runs/signoff.csv` and the run records under `runs/`, except
-where a row names another run. Paths through the SRAM macros rest on their
+Figures come from `make signoff` at commit 67f0c4d, run from an empty build
+folder (whole sign-off runs of every configuration and the own checks), and
+from the run records under `runs/`, except where a row names another run. Paths through the SRAM macros rest on their
 typical-only Liberty views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, setup | 909 ps, 27 ps uncertainty | shard +85.8 ps, top +50.1 ps | sign-off, both levels |
-| Hold at SS and FF | 8 ps uncertainty | shard +8.6 ps, top +11.8 ps (FF) | sign-off, both levels |
-| Fabric clock, scan shift | 2.0 ns, 10 ns | met in both modes; shift setup +5.2 ns | sign-off, top |
-| Port budgets | requests 365/410 ps, responses 410/365 ps, AHB-Lite 1.1 ns | met; port skew 8.7 ps | sign-off, top |
+| Core clock at SS, 5% OCV, setup | 909 ps, 27 ps uncertainty | shard +101.9 ps, top +39.4 ps | sign-off, both levels |
+| Hold at SS and FF | 8 ps uncertainty | shard +8.5 ps, top +10.9 ps (FF) | sign-off, both levels |
+| Fabric clock, scan shift | 2.0 ns, 10 ns | met in both modes; shift setup +5.3 ns | sign-off, top |
+| Port budgets | requests 365/410 ps, responses 410/365 ps, AHB-Lite 1.1 ns | met; port skew 5.6 ps | sign-off, top |
 | Throughput | at least 1.6 operations per cycle | 1.653 | bench run `+test=workload` |
 | Lookup latency | at most 13 cycles | 11 | bench run `+test=latency` |
-| Shard utilization | 54% | 53.0% in 92 x 184 um; 54.2% in a trial at 91.1 x 182.2 um | sign-off, shard; run record Shard outline; **pending** |
-| Channel between shards | at most 12 um | 11.84 um | own check, `make check-targets` |
+| Shard utilization | 54% | 54.2% in 91.1 x 182.2 um | sign-off, shard; own check, `make check-targets` |
+| Channel between shards | at most 12 um | 11.91 um | own check, `make check-targets` |
 | SLVT share | at most 25% of cells | 0% | own check, `make check-targets` |
-| Static IR drop per rail | 3%, shared 1% shard and 2% top | shard 0.41%, top 1.79%, sum 2.2% | sign-off, both levels |
-| Late change | at most 3% of the shard's instances; every level signs off again | 19 added, 18 removed of 15,056 (0.13%); shard setup +84.4 ps, hold +8.6 ps; flat func setup +67.1 ps, hold +8.6 ps | sign-off, `fte_shard_eco` and `fte_top_eco`; flat timing after the ECO |
+| Static IR drop per rail | 3%, shared 1% shard and 2% top | shard 0.58%, top 1.60%, sum 2.18% | sign-off, both levels; own check, `make check-targets` |
+| Late change | at most 3% of the shard's instances; every level signs off again | 19 added, 18 removed of 15,056 (0.13%); shard setup +101.5 ps, hold +8.3 ps; flat func setup +38.7 ps, hold +9.6 ps | sign-off, `fte_shard_eco` and `fte_top_eco`; flat timing after the ECO |
 | DRC and LVS | no class beyond a stock block's | clean (sampled windows) | sign-off, both levels |
-| Flat timing across both levels | no negative slack | func setup +67.9 ps at SS, hold +25.4 ps at SS and +8.6 ps at FF; shift met | own check, `make check-flat-timing` |
+| Flat timing across both levels | no negative slack | func setup +38.7 ps at SS, hold +26.0 ps at SS and +9.6 ps at FF; shift met | own check, `make check-flat-timing` |
 
-Status at this commit: whole sign-off runs give SIGNOFF PASS for `fte_shard`,
-`fte_top`, the ECO shard `fte_shard_eco` and the top around it `fte_top_eco`
-(verdict lines in `runs/signoff_*.txt`), and flat timing passes before and after
-the ECO. These runs were made on the layouts of the 92 x 184 um shard outline.
-The RTL is frozen at commit 3c95ab5. The design is not signed off while the items in `signoff/pending` stand: the shard utilization is one point
-under 54% until every level is rebuilt on the 91.1 x 182.2 um outline, and the
-locked planned cell counts are twice the requirements' estimates. The design
-holds 63,710 cells at all levels, against the plan's estimate of about 110,000,
+Status at this commit: `make signoff`, run from an empty build folder at commit
+67f0c4d, gave SIGNOFF PASS for `fte_shard`, `fte_top`, the ECO shard
+`fte_shard_eco` and the top around it `fte_top_eco` (verdict lines in
+`runs/signoff_*.txt`), and every own check passed: flat timing before and after
+the ECO, the scan shift simulation of all 24 chains, the four-state simulation,
+the targets check and the floorplan and scan check on the routed shard. The
+shard outline is 91.1 x 182.2 um and the die 212.22 x 416.61 um. The RTL is
+frozen at commit 3c95ab5. The one item in `signoff/pending` is not a miss of
+the design: the locked planned cell counts are twice the requirements'
+estimates, so the size check is looser than the specification. The design
+holds 63,701 cells at all levels, against the plan's estimate of about 110,000,
 because the shard synthesizes to 12,077 cells rather than 24,000.
 
 ## Known weaknesses
