@@ -79,7 +79,7 @@ handoff: $(HANDOFF)/fte_top/fte_top.lef
 	mkdir -p $(HANDOFF)/fte_shard $(HANDOFF)/fte_shard_eco $(HANDOFF)/fte_top_eco
 	cp build/fte_shard/6_final.gds build/fte_shard/6_final.v build/fte_shard/6_final.spef build/fte_shard/fte_shard*.lib \
 	  build/fte_shard/fte_shard.lef constraints/fte_shard.func.sdc constraints/fte_shard.shift.sdc $(HANDOFF)/fte_shard
-	cp build/fte_shard_eco/6_final.gds build/fte_shard_eco/6_final.v build/fte_shard_eco/fte_shard*.lib \
+	cp build/fte_shard_eco/6_final.gds build/fte_shard_eco/6_final.v build/fte_shard_eco/6_final.spef build/fte_shard_eco/fte_shard*.lib \
 	  build/fte_shard_eco/fte_shard.lef $(HANDOFF)/fte_shard_eco
 	cp build/fte_top/6_final.gds build/fte_top/6_final.v build/fte_top/6_final.spef \
 	  constraints/fte_top.func.sdc constraints/fte_top.shift.sdc $(HANDOFF)/fte_top

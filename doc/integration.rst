@@ -29,14 +29,14 @@ Hand-off views
      - yes
      - yes
    * - Liberty
-     - one view per corner (SS 0.63 V 100 C, FF) and mode
-     - one view per corner and mode
+     - one view per corner (SS, TT and FF), from the ``func`` constraints, frozen and after the ECO
+     - one view per corner (SS, TT and FF), from the ``func`` constraints
    * - Netlist
-     - synthesized and routed, frozen and after the ECO
+     - routed, frozen and after the ECO
      - routed, with the shard as a hard instance
    * - SPEF
-     - per corner
-     - per corner, for flat timing with the shard's own SPEF
+     - one, frozen and after the ECO, because the kit has one set of RC rules for every corner
+     - one, for flat timing with the shard's own SPEF
    * - SDC
      - ``func`` and ``shift``
      - ``func`` and ``shift``

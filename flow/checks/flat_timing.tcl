@@ -149,7 +149,7 @@ foreach kind {unannotated partly} {
 }
 
 # slack
-set checks [dict get {slow {max min} fast {min}} $corner]
+set checks [dict get {slow {max min} fast {max min}} $corner]
 set report_file $out_dir/$mode.$corner.rpt
 set channel [open $report_file w]
 foreach side $checks {

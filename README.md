@@ -59,8 +59,6 @@ because the shard synthesizes to 12,077 cells rather than 24,000.
 - The crossings listed as `other` (the synchronous capture of `hresetn` and
   both resets in shift mode) rest on their written reasons, and shift mode is
   not searched for crossings.
-- Flat timing judges setup at SS and hold at SS and FF; setup at FF is not
-  judged there.
 - The func-mode budgets of the scan ports and of `core_rst_n` (100 ps) are the
   project's choice, because the specification gives them only in shift mode.
 - The Murphi models leave out the spine, response back-pressure, ages,
