@@ -84,6 +84,9 @@ entry is kept and never whether it is present.
 
 * Responses of one shard leave in the order of its operations. Responses of
   different shards may overtake each other, on one lane or across lanes.
+  While responses of several shards wait for one lane, the lane serves the
+  shards in rotation. The response sent after one of shard s comes from the
+  first of shards s+1, s+2, s+3 and s (mod 4) that has a response waiting.
 * Whether an INSERT is FULL depends on the bucket layout, which the background
   mover changes under traffic. FULL is only returned when the key's current
   bucket and every stash entry of its shard are in use.

@@ -49,8 +49,14 @@ because the shard synthesizes to 12,077 cells rather than 24,000.
 
 ## Known weaknesses
 
-- Eight mutants survive the bench, each listed with its reason in
-  `tb/README.rst`; the bars of the sign-off command are met at both levels.
+- Six mutants survive the bench, each listed with its reason in
+  `tb/README.rst`: four judged unobservable at the ports, one that only
+  delays lane 0 by a cycle, and one (an extra metadata write of the word just
+  read) that no probe has shown. The bars of the sign-off command are met at
+  both levels.
+- The bench's `counters` run takes about 19 s alone (2^20 lookups for bit 20
+  of a counter), so the eleven runs take about 23 s together, and up to 32 s
+  on a busy machine, against the 40 s allowed.
 - DRC is judged on sampled windows (38 of 190 in the shard, 190 of 946 in the
   top), as the sign-off command samples dies of this size.
 - The scan bypass of the reset synchronizer is a multiplexer written as `?:`.
