@@ -46,17 +46,18 @@ ci: model-selftest
 # every level from a clean checkout to GDS, then sign-off and the own checks;
 # a failing step is reported and the rest still runs
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?= --release
 
 signoff:
 	status=0; \
 	$(MAKE) fte_shard-final fte_shard-abstract || status=1; \
-	signoff run signoff/fte_shard.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/fte_shard.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) eco || status=1; \
-	signoff run signoff/fte_shard_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/fte_shard_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) fte_top-final fte_top-gds || status=1; \
-	signoff run signoff/fte_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/fte_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) eco-top || status=1; \
-	signoff run signoff/fte_top_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/fte_top_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	FLAT_TOP_BLOCK=fte_top_eco FLAT_SHARD_BLOCK=fte_shard_eco \
 	  $(MAKE) check-flat-timing FLAT_OUT=build/checks/flat_timing_eco || status=1; \
