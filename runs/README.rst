@@ -128,7 +128,29 @@ the level without fill, in um2; utilization counts macros and taps too.
      -
      -
      - Shard outline for 54% utilization
+   * - release: ``make signoff`` with the release bars from an empty build folder at commit d560632, bench with rotation windows and 2^20 lookups
+     - shard, ECO shard, top, top around the ECO shard
+     - sign-off, SIGNOFF PASS at every level
+     - +101.9 shard, +101.5 ECO, +39.4 top
+     - 0
+     - +8.5 shard, +8.3 ECO, +10.9 top
+     - 0
+     - 0
+     - 54.2%; 19 cells added, 18 removed
+     - Shard outline for 54% utilization; Late change as an ECO
+   * - the same run, own checks
+     - both levels, before and after the ECO
+     - own checks, all pass
+     - +38.7 flat at SS, +257.0 at FF
+     - 0
+     - +9.6 flat at FF
+     -
+     -
+     -
+     - Shard outline for 54% utilization
 
-``signoff.csv`` holds the figures that the sign-off command recorded, and the
-``signoff_*.txt`` files hold the verdict lines of the whole runs. The pictures
+``signoff.csv`` holds the figures that the sign-off command recorded on the
+layouts of commit 8a1817d (runs of their own with ``--record``, because a
+release run only compares), and the ``signoff_*.txt`` files hold the verdict lines of the
+release run, ``own_checks.txt`` the lines of its own checks. The pictures
 are of the placed and routed shard and top of the rebuild on 91.1 x 182.2 um.

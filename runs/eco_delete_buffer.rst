@@ -77,3 +77,40 @@ all four placements:
    * - shift, FF
      -
      - +8.6
+
+On the 91.1 x 182.2 um outline
+------------------------------
+
+The ECO was carried again onto the shard rebuilt on the chosen outline, by the
+same script and with the same [frozen] table, in the release run (``make
+signoff`` at commit d560632). The changed registers and the gates removed are
+the same, because synthesis did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen shard
+     - ECO shard
+   * - cells added, removed, resized
+     -
+     - 19, 18, 0 (0.12% of 15,349 instances, taps and fill aside)
+   * - nets routed by the ECO
+     -
+     - 78
+   * - setup at SS (sign-off)
+     - +101.9 ps
+     - +101.5 ps
+   * - hold at FF (sign-off)
+     - +8.5 ps
+     - +8.3 ps
+   * - flat timing, func setup at SS and FF
+     - +38.7 ps, +257.0 ps
+     - +38.7 ps, +256.9 ps
+   * - flat timing, hold at FF
+     - +9.6 ps
+     - +9.6 ps
+
+The goals of the ECO configuration stay at 451 cells, 3% of the first pass's
+15,056 instances, which is below 3% of the rebuilt shard's 15,349 (460), so the
+bound is kept with room.

@@ -19,8 +19,8 @@ except = [
 ]
 reason = "the gates that the ECO removes from the cones of the changed index registers"
 
-# the specification's bound on an ECO: 3% of the frozen shard's 15,056
-# instances, taps and fill aside
+# the specification's bound on an ECO: 3% of the first pass's 15,056
+# instances, taps and fill aside, below 3% of the frozen shard's 15,349
 [[goal]]
 figure = "cells_added"
 max = 451

@@ -13,9 +13,10 @@ partition placed four times (the west pair mirrored) on a central spine.
 
 ## Targets and results
 
-Figures come from `make signoff` at commit 67f0c4d, run from an empty build
-folder (whole sign-off runs of every configuration and the own checks), and
-from the run records under `runs/`, except where a row names another run. Paths through the SRAM macros rest on their
+Figures come from the release run, `make signoff` at commit d560632 from an
+empty build folder (whole sign-off runs of every configuration under the
+release bars, and the own checks), and from the run records under `runs/`,
+except where a row names another run. Paths through the SRAM macros rest on their
 typical-only Liberty views and are estimates.
 
 | Target | Specification | Measured | Run |
@@ -30,22 +31,25 @@ typical-only Liberty views and are estimates.
 | Channel between shards | at most 12 um | 11.91 um | own check, `make check-targets` |
 | SLVT share | at most 25% of cells | 0% | own check, `make check-targets` |
 | Static IR drop per rail | 3%, shared 1% shard and 2% top | shard 0.58%, top 1.60%, sum 2.18% | sign-off, both levels; own check, `make check-targets` |
-| Late change | at most 3% of the shard's instances; every level signs off again | 19 added, 18 removed of 15,056 (0.13%); shard setup +101.5 ps, hold +8.3 ps; flat func setup +38.7 ps, hold +9.6 ps | sign-off, `fte_shard_eco` and `fte_top_eco`; flat timing after the ECO |
+| Late change | at most 3% of the shard's instances; every level signs off again | 19 added, 18 removed of 15,349 (0.12%); shard setup +101.5 ps, hold +8.3 ps; flat func setup +38.7 ps, hold +9.6 ps | sign-off, `fte_shard_eco` and `fte_top_eco`; flat timing after the ECO |
 | DRC and LVS | no class beyond a stock block's | clean (sampled windows) | sign-off, both levels |
-| Flat timing across both levels | no negative slack | func setup +38.7 ps at SS, hold +26.0 ps at SS and +9.6 ps at FF; shift met | own check, `make check-flat-timing` |
+| Flat timing across both levels | no negative slack | func setup +38.7 ps at SS and +257.0 ps at FF, hold +26.0 ps at SS and +9.6 ps at FF; shift met | own check, `make check-flat-timing` |
 
-Status at this commit: `make signoff`, run from an empty build folder at commit
-67f0c4d, gave SIGNOFF PASS for `fte_shard`, `fte_top`, the ECO shard
+Status at this commit: the design is signed off. The release run,
+`make signoff` at commit d560632 from an empty build folder, gave SIGNOFF PASS
+under the release bars for `fte_shard`, `fte_top`, the ECO shard
 `fte_shard_eco` and the top around it `fte_top_eco` (verdict lines in
-`runs/signoff_*.txt`), and every own check passed: flat timing before and after
-the ECO, the scan shift simulation of all 24 chains, the four-state simulation,
-the targets check and the floorplan and scan check on the routed shard. The
-shard outline is 91.1 x 182.2 um and the die 212.22 x 416.61 um. The RTL is
-frozen at commit 3c95ab5. The one item in `signoff/pending` is not a miss of
-the design: the locked planned cell counts are twice the requirements'
-estimates, so the size check is looser than the specification. The design
-holds 63,701 cells at all levels, against the plan's estimate of about 110,000,
-because the shard synthesizes to 12,077 cells rather than 24,000.
+`runs/signoff_*.txt`), and every own check passed (`runs/own_checks.txt`):
+flat timing before and after the ECO, the scan shift simulation of all 24
+chains, the four-state simulation, the targets check and the floorplan and
+scan check on the routed shard. The shard outline is 91.1 x 182.2 um and the
+die 212.22 x 416.61 um. The RTL is frozen at commit 3c95ab5, and the late
+change enters only as the ECO patch. The one row in `signoff/pending` is no
+miss of the design: the locked planned cell counts are twice the
+requirements' estimates, so the size check is looser than the specification.
+The design holds 63,701 cells at all levels, against the plan's estimate of
+about 110,000, because the shard synthesizes to 12,077 cells rather than
+24,000.
 
 ## Known weaknesses
 
@@ -76,10 +80,14 @@ The test command is `.ci/run`, which installs what it needs and calls
 `make ci`: the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the shard flow through placement with its floorplan and
 scan checks and the equivalence proof, the own checks' bad inputs, and the
-early sign-off of both levels. From a fresh clone with an empty `HOME` it took
-about ten minutes with four jobs. `make signoff` rebuilds every level from a clean
-checkout to GDS, the late-change ECO included, and runs the sign-off command and
-the project's own checks (`make own-checks`). `make model` runs the Murphi
+early sign-off of both levels. From a fresh clone of commit 2985a98 with an empty
+`HOME` it took 11 minutes with eight jobs. `make signoff` rebuilds every level
+from a clean checkout to GDS, the late-change ECO included, runs the sign-off
+command with its release bars (no item may be open) and then the project's own
+checks (`make own-checks`, and flat timing again after the ECO). The sign-off
+command's figures are recorded in `runs/signoff.csv` by runs of their own,
+because a release run only compares against the record. `make handoff` writes
+the hand-off views to `build/handoff` (see the integration notes). `make model` runs the Murphi
 models outside CI.
 
 Required tools: the installed `signoff` command (the project's sign-off), the
