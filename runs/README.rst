@@ -148,6 +148,16 @@ the level without fill, in um2; utilization counts macros and taps too.
      -
      -
      - Shard outline for 54% utilization
+   * - DRC on other draws of windows, seeds 2 to 5 (shard) and 2, 3 (top), on the release run's layouts
+     - shard, top
+     - sign-off ``drc`` check alone
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - DRC on further windows
 
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 layouts of commit 8a1817d (runs of their own with ``--record``, because a

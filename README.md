@@ -61,8 +61,10 @@ about 110,000, because the shard synthesizes to 12,077 cells rather than
 - The bench's `counters` run takes about 19 s alone (2^20 lookups for bit 20
   of a counter), so the eleven runs take about 23 s together, and up to 32 s
   on a busy machine, against the 40 s allowed.
-- DRC is judged on sampled windows (38 of 190 in the shard, 190 of 946 in the
-  top), as the sign-off command samples dies of this size.
+- DRC is judged on sampled windows (38 of 190 in the shard, 185 of 924 in the
+  top), as the sign-off command samples dies of this size. Four more draws on
+  the shard and two on the top passed too (run record: DRC on further
+  windows), but their union was not counted.
 - The scan bypass of the reset synchronizer is a multiplexer written as `?:`.
   It passes because `core_rst_n` is not named a reset in synthesis; a bypass
   cell behind a wrapper would not depend on that.
