@@ -82,8 +82,8 @@ The test command is `.ci/run`, which installs what it needs and calls
 `make ci`: the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the shard flow through placement with its floorplan and
 scan checks and the equivalence proof, the own checks' bad inputs, and the
-early sign-off of both levels. From a fresh clone of commit 2985a98 with an empty
-`HOME` it took 11 minutes with eight jobs. `make signoff` rebuilds every level
+early sign-off of both levels. From a fresh clone of commit 449c2d8 with an empty
+`HOME` it took 10 minutes with eight jobs. `make signoff` rebuilds every level
 from a clean checkout to GDS, the late-change ECO included, runs the sign-off
 command with its release bars (no item may be open) and then the project's own
 checks (`make own-checks`, and flat timing again after the ECO). The sign-off
