@@ -437,6 +437,29 @@ def run_latency():
             case.op(LOOKUP, key, 0, lane, latency=True)
             case.drain()
             case.emit("wait 2")
+
+    # lookups of two shards on both lanes, on one edge and one edge apart
+    case.note("latency: lookups of two different shards on both lanes, on the same edge and on adjacent edges")
+    absent = {shard: samples[shard * 4 + 3] for shard in range(4)}
+    for first in range(4):
+        for second in range(4):
+            if first == second:
+                continue
+            lane0_key = keys[first][(first + second) % 3]
+            lane1_key = keys[second][second % 3] if (first + second) % 2 == 0 else absent[second]
+            case.op(LOOKUP, lane0_key, 0, 0, latency=True)
+            case.op(LOOKUP, lane1_key, 0, 1, latency=True)
+            case.drain()
+            case.emit("wait 2")
+            case.op(LOOKUP, lane0_key, 0, 0, latency=True)
+            case.op(LOOKUP, lane1_key, 0, 1, gap=1, latency=True)
+            case.drain()
+            case.emit("wait 2")
+            case.op(LOOKUP, lane1_key, 0, 1, latency=True)
+            case.op(LOOKUP, lane0_key, 0, 0, gap=1, latency=True)
+            case.drain()
+            case.emit("wait 2")
+
     for key in keys[2][:2]:
         case.op(UPDATE, key, case.value(), 1)
         case.drain()

@@ -26,7 +26,7 @@ typical-only Liberty views and are estimates.
 | Fabric clock, scan shift | 2.0 ns, 10 ns | met in both modes; shift setup +5.3 ns | sign-off, top |
 | Port budgets | requests 365/410 ps, responses 410/365 ps, AHB-Lite 1.1 ns | met; port skew 5.6 ps | sign-off, top |
 | Throughput | at least 1.6 operations per cycle | 1.653 | bench run `+test=workload` |
-| Lookup latency | at most 13 cycles | 11 | bench run `+test=latency` |
+| Lookup latency | at most 13 cycles | 11 on each of 112 lookups without contention, 72 of them beside a lookup of another shard on the other lane | bench run `+test=latency` |
 | Shard utilization | 54% | 54.2% in 91.1 x 182.2 um | sign-off, shard; own check, `make check-targets` |
 | Channel between shards | at most 12 um | 11.91 um | own check, `make check-targets` |
 | SLVT share | at most 25% of cells | 0% | own check, `make check-targets` |
