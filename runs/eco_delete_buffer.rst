@@ -54,7 +54,11 @@ of ``fte_top_eco`` passed 29 checks and failed only ``frozen``, because a
 [frozen] table whose start is a byte copy of the final layout is refused
 ("frozen.start is the final layout itself"). The table was taken out of the
 top's ECO configuration, with the reason written there, and the copy is
-compared by make instead.
+compared by make instead. It was later put back with the frozen top's netlist
+as its start, keeping ports, netlist, clock tree and logic, and
+``signoff run signoff/fte_top_eco.toml --only frozen`` passed its four items
+on the release build of commit d560632. Pins, outline and placement of the top
+rest on the byte comparison of the DEF.
 
 Flat timing across both levels with the ECO shard's netlist and parasitics in
 all four placements:

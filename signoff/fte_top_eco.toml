@@ -13,10 +13,13 @@ def = "build/fte_top_eco/6_final.def"
 gds = "build/fte_top_eco/6_final.gds"
 
 # The top's own layout is not touched by the late change: its DEF is a byte
-# copy of the frozen top's (eco/eco.mk compares them), so a [frozen] table has
-# nothing to compare here, and the sign-off command refuses a start that is the
-# final layout itself. The change is held to its bounds in the shard's own ECO
-# configuration.
+# copy of the frozen top's, which eco/eco.mk compares, and the sign-off command
+# refuses a DEF start that is the final layout itself. The table therefore
+# starts from the frozen top's netlist. The change is held to its bounds in the
+# shard's own ECO configuration.
+[frozen]
+start = "build/fte_top/6_final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
 
 [[macro]]
 name = "fakeram_256x128"
