@@ -148,6 +148,16 @@ the level without fill, in um2; utilization counts macros and taps too.
      -
      -
      - Shard outline for 54% utilization
+   * - release again: ``make signoff`` from an empty build folder at commit 9869a2a, bench with the exact lookup latency, top ECO configuration with a [frozen] table from the frozen top's netlist
+     - shard, ECO shard, top, top around the ECO shard
+     - sign-off, SIGNOFF PASS at every level; own checks all pass
+     - +101.9 shard, +101.5 ECO, +39.4 top; +38.7 flat at SS
+     - 0
+     - +8.5 shard, +8.3 ECO, +10.9 top; +9.6 flat at FF
+     - 0
+     - 0
+     - DEF and netlists byte-identical to the run at d560632
+     - Late change as an ECO
    * - DRC on other draws of windows, seeds 2 to 5 (shard) and 2, 3 (top), on the release run's layouts
      - shard, top
      - sign-off ``drc`` check alone
@@ -163,4 +173,5 @@ the level without fill, in um2; utilization counts macros and taps too.
 layouts of commit 8a1817d (runs of their own with ``--record``, because a
 release run only compares), and the ``signoff_*.txt`` files hold the verdict lines of the
 release run, ``own_checks.txt`` the lines of its own checks. The pictures
-are of the placed and routed shard and top of the rebuild on 91.1 x 182.2 um.
+are of the placed and routed shard and top of the release run at commit
+9869a2a, drawn by the flow's picture scripts and scaled to 320 pixels wide.

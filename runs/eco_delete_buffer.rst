@@ -57,8 +57,9 @@ top's ECO configuration, with the reason written there, and the copy is
 compared by make instead. It was later put back with the frozen top's netlist
 as its start, keeping ports, netlist, clock tree and logic, and
 ``signoff run signoff/fte_top_eco.toml --only frozen`` passed its four items
-on the release build of commit d560632. Pins, outline and placement of the top
-rest on the byte comparison of the DEF.
+on the release build of commit d560632. In the release run at commit 9869a2a
+the whole configuration passed with the table (31 checks). Pins, outline and
+placement of the top rest on the byte comparison of the DEF.
 
 Flat timing across both levels with the ECO shard's netlist and parasitics in
 all four placements:

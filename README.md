@@ -11,9 +11,11 @@ partition placed four times (the west pair mirrored) on a central spine.
 
 <img src="runs/fte_top_final.png" width="160" alt="fte_top, routed: four shard placements on the spine">
 
+The routed top, from the release run at commit 9869a2a.
+
 ## Targets and results
 
-Figures come from the release run, `make signoff` at commit d560632 from an
+Figures come from the release run, `make signoff` at commit 9869a2a from an
 empty build folder (whole sign-off runs of every configuration under the
 release bars, and the own checks), and from the run records under `runs/`,
 except where a row names another run. Paths through the SRAM macros rest on their
@@ -36,10 +38,11 @@ typical-only Liberty views and are estimates.
 | Flat timing across both levels | no negative slack | func setup +38.7 ps at SS and +257.0 ps at FF, hold +26.0 ps at SS and +9.6 ps at FF; shift met | own check, `make check-flat-timing` |
 
 Status at this commit: the design is signed off. The release run,
-`make signoff` at commit d560632 from an empty build folder, gave SIGNOFF PASS
+`make signoff` at commit 9869a2a from an empty build folder, gave SIGNOFF PASS
 under the release bars for `fte_shard`, `fte_top`, the ECO shard
-`fte_shard_eco` and the top around it `fte_top_eco` (verdict lines in
-`runs/signoff_*.txt`), and every own check passed (`runs/own_checks.txt`):
+`fte_shard_eco` and the top around it `fte_top_eco`, both ECO configurations
+with their `[frozen]` tables (verdict lines in `runs/signoff_*.txt`), and every
+own check passed (`runs/own_checks.txt`):
 flat timing before and after the ECO, the scan shift simulation of all 24
 chains, the four-state simulation, the targets check and the floorplan and
 scan check on the routed shard. The shard outline is 91.1 x 182.2 um and the
@@ -82,8 +85,8 @@ The test command is `.ci/run`, which installs what it needs and calls
 `make ci`: the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the shard flow through placement with its floorplan and
 scan checks and the equivalence proof, the own checks' bad inputs, and the
-early sign-off of both levels. From a fresh clone of commit 449c2d8 with an empty
-`HOME` it took 10 minutes with eight jobs. `make signoff` rebuilds every level
+early sign-off of both levels. From a fresh clone of commit 9869a2a with an empty
+`HOME` it took 8 minutes with eight jobs. `make signoff` rebuilds every level
 from a clean checkout to GDS, the late-change ECO included, runs the sign-off
 command with its release bars (no item may be open) and then the project's own
 checks (`make own-checks`, and flat timing again after the ECO). The sign-off
