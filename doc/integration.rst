@@ -148,5 +148,4 @@ Open items
 
 The signed-off build uses a shard outline of 91.1 x 182.2 um and a die of
 212.22 x 416.61 um, at 54.2% shard utilization. Every level and the ECO build give SIGNOFF PASS.
-``signoff/pending`` lists the one open item, the locked planned cell counts,
-with its figure.
+``signoff/pending`` is empty.

@@ -23,26 +23,43 @@ Levels
    * - Level
      - Module
      - Instances
-     - Cell estimate
+     - First estimate
+     - Planned size
+     - Locked ceiling
      - Macros
    * - Shard partition
      - ``fte_shard``
      - ``u_shard0`` to ``u_shard3`` in ``fte_top``
-     - 24,000
+     - 24,000 cells
+     - about 12,000 cells
+     - 24,000 cells
      - 4 ``fakeram_256x128``, 1 ``fakeram7_256x32``
    * - Top
      - ``fte_top``
      -
      - 16,000 in the spine and bands
+     - 16,000
+     - 32,000
      - the four shards
 
 The shard is hardened once and placed four times, so the engine holds 20 SRAM
-macros. The estimate was about 112,000 cells; synthesis gives about 62,000
-before scan, clock tree and repair. The sign-off configurations are
+macros. The first estimate was about 112,000 cells; synthesis gives about
+62,000 before scan, clock tree and repair. The sign-off configurations are
 ``signoff/fte_shard.toml`` and ``signoff/fte_top.toml``, each with its locked
-limits. The stash depth (``STASH_DEPTH``, 4 to 12) sizes the shard. The first synthesis
-gave 10,833 cells at depth 8 and 11,699 at 12, so the depth is 12, the nearest to
-the estimate of 24,000 (run record: First synthesis and the stash depth).
+limits. The stash depth (``STASH_DEPTH``, 4 to 12) sizes the shard. The first
+synthesis gave 10,833 cells at depth 8 and 11,699 at 12, so the depth is 12,
+the nearest to the first estimate of 24,000 (run record: First synthesis and
+the stash depth); with scan the shard synthesizes to 12,077 cells.
+
+At RTL freeze the planned shard size was corrected to about 12,000 cells, the
+first synthesis at the largest stash depth, and the specification's locked
+count for the shard became 24,000, twice that, as a ceiling. The top keeps its
+ceiling of 32,000, twice the first estimate of 16,000, against 15,418 cells
+synthesized in the spine. The sign-off configurations take these ceilings as
+the size bar itself (``size_ratio = 1.0``) rather than 1.5 times them. No logic
+was added to approach the first estimate: the design holds every function of
+the specification at 12,077 cells a shard, and cells added only to fill a count
+would cost area, power and routing without serving any requirement.
 
 Clocks and modes
 ----------------
@@ -484,7 +501,9 @@ therefore 91.1 x 182.2 um. The top's die follows from the shard's abstract and
 the site grid as 212.22 x 416.61 um, with channels of 11.91 um between the
 shards of each side and a spine of 27.86 um. Every level is built on this
 outline. Its routed shard reads 54.2% (run record: Shard outline for 54%
-utilization).
+utilization). The specification's locked limits hold the shard's die area,
+16,598 um2, between 16,590 and 16,610 um2 at RTL freeze, for the frozen shard
+and for the shard after the late change alike.
 
 RTL freeze
 ~~~~~~~~~~

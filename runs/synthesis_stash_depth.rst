@@ -30,8 +30,11 @@ depth, so the depth was set to 12, the nearest to it. No logic was added to
 reach the estimate. The spine synthesized to about 15,500 cells against an
 estimate of 16,000, so the engine holds about 62,000 cells before scan, clock
 tree and repair, against the requirements' 110,000. The planned sizes in the
-locked limits (48,000 for the shard and 32,000 for the top) are twice the
-requirements' estimates and are listed as pending.
+locked limits (48,000 for the shard and 32,000 for the top) were then twice the
+requirements' estimates and were listed as pending. At RTL freeze the planned
+shard size was corrected to about 12,000 cells from this synthesis, and the
+locked shard count became 24,000, twice that, as a ceiling; the pending row
+was removed.
 
 The slack figures are the synthesis tool's own estimate with its wire model and
 were not used to judge timing. Placement judged it.

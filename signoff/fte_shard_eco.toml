@@ -2,6 +2,12 @@ include = "signoff/fte_shard.limits.toml"
 name = "fte_shard_eco"
 design = "designs/fte_shard_eco.json"
 
+# The specification's locked cell counts are ceilings, twice the planned
+# sizes (about 12,000 a shard, 16,000 in the spine), so the size bar is the
+# locked count itself rather than 1.5 times it.
+[limits]
+size_ratio = 1.0
+
 [files]
 synth = "build/fte_shard_eco/1_synth.v"
 def = "build/fte_shard_eco/6_final.def"

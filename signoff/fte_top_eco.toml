@@ -7,6 +7,12 @@ design = "designs/fte_top_eco.json"
 [vars]
 shard_views = "build/fte_shard_eco"
 
+# The specification's locked cell counts are ceilings, twice the planned
+# sizes (about 12,000 a shard, 16,000 in the spine), so the size bar is the
+# locked count itself rather than 1.5 times it.
+[limits]
+size_ratio = 1.0
+
 [files]
 synth = "build/fte_top/1_synth.v"
 def = "build/fte_top_eco/6_final.def"

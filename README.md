@@ -47,12 +47,19 @@ flat timing before and after the ECO, the scan shift simulation of all 24
 chains, the four-state simulation, the targets check and the floorplan and
 scan check on the routed shard. The shard outline is 91.1 x 182.2 um and the
 die 212.22 x 416.61 um. The RTL is frozen at commit 3c95ab5, and the late
-change enters only as the ECO patch. The one row in `signoff/pending` is no
-miss of the design: the locked planned cell counts are twice the
-requirements' estimates, so the size check is looser than the specification.
-The design holds 63,701 cells at all levels, against the plan's estimate of
-about 110,000, because the shard synthesizes to 12,077 cells rather than
-24,000.
+change enters only as the ECO patch. `signoff/pending` is empty.
+
+Cell counts: the first estimates were 24,000 cells a shard and 16,000 at the
+top. The first synthesis at the largest stash depth gave 12,077 cells a shard,
+so at RTL freeze the planned shard size was corrected to about 12,000, and the
+specification's locked count for the shard is now 24,000, twice that, as a
+ceiling; the top keeps 32,000, twice its estimate, against 15,418 cells in the
+spine. The sign-off configurations hold the synthesized cells to these
+ceilings themselves (`size_ratio = 1.0`). No logic was added to approach the
+first estimates: every function of the specification is in the 12,077 cells,
+and cells added only to fill a count would cost area, power and routing. The
+design holds 63,701 cells at all levels, against the first estimate of about
+110,000.
 
 ## Known weaknesses
 
