@@ -8,9 +8,9 @@ ECO_THREADS ?= 4
 ECO_TREES = rtl tb model tests/cases
 ECO_FILES = $(addprefix $(ECO_SOURCE)/,$(call design_files,fte_shard))
 
-.PHONY: eco eco-rtl eco-synth eco-shard eco-equiv eco-views eco-bench eco-signoff
+.PHONY: eco eco-count eco-rtl eco-synth eco-shard eco-equiv eco-views eco-bench eco-signoff
 
-eco: eco-shard eco-equiv eco-views
+eco: eco-shard eco-equiv eco-views eco-count
 
 # patched copy
 $(BUILD)/eco/src.sha: STAMP_FILES = $(ECO_PATCH) $(sort $(shell find $(ECO_TREES) -type f -not -path '*/__pycache__/*'))
@@ -56,6 +56,15 @@ $(ECO_BUILD)/6_final.odb: $(FROZEN_BUILD)/6_final.odb $(ECO_BUILD)/eco_changes.t
 	ECO_FROZEN=$(FROZEN_BUILD) BUILD_DIR=$(ECO_BUILD) $(PNR_RUN) -log $(ECO_BUILD)/6_final.log flow/fte_shard/eco.tcl > /dev/null \
 	  || { rm -f $@; tail -30 $(ECO_BUILD)/6_final.log; exit 1; }
 eco-shard: $(ECO_BUILD)/6_final.odb
+
+# the late change's bound, 3% of the frozen shard's instances with taps and
+# fill aside, derived from its routed DEF; the ECO configuration's goal must
+# hold that figure
+eco-count: $(FROZEN_BUILD)/6_final.def eco/instance_count.py signoff/fte_shard_eco.toml
+	@mkdir -p $(ECO_BUILD)
+	$(PYTHON) eco/instance_count.py $(FROZEN_BUILD)/6_final.def --goal signoff/fte_shard_eco.toml \
+	  > $(ECO_BUILD)/instance_count.txt 2>&1 || { cat $(ECO_BUILD)/instance_count.txt; exit 1; }
+	@cat $(ECO_BUILD)/instance_count.txt
 
 # the ECO netlist against the patched RTL
 eco-equiv: private EQUIV_THREADS = $(ECO_THREADS)

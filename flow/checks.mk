@@ -136,6 +136,9 @@ test-own-checks:
 	  TARGETS_SHARD_REPORT=$(CASES)/ir_fte_shard.json TARGETS_TOP_REPORT=$(CASES)/ir_fte_top.json \
 	  > $(CASES_OUT)/targets.log 2>&1 || status=$$?; \
 	  $(call expect_check_failure,$(CASES_OUT)/targets.log,FAIL.utilization FAIL.channels FAIL.slvt FAIL.ir FAIL.pins)
+	@status=0; $(PYTHON) eco/instance_count.py $(CASES)/eco_count.def --goal $(CASES)/eco_goal_bad.toml \
+	  > $(CASES_OUT)/eco_count.log 2>&1 || status=$$?; \
+	  $(call expect_check_failure,$(CASES_OUT)/eco_count.log,bounds.cells_changed.at.460)
 	@status=0; $(MAKE) --no-print-directory -f flow/checks.mk check-scan-shift-fte_shard SCAN_SHARD_NETLIST=$(CASES)/scan_shift_fte_shard.v \
 	  SCAN_OUT=$(CASES_OUT)/scan_shift > $(CASES_OUT)/scan_shift.log 2>&1 || status=$$?; \
 	  $(call expect_check_failure,$(CASES_OUT)/scan_shift.log,FAIL.chain.1)

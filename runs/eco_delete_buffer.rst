@@ -24,7 +24,7 @@ patterns, and their cones were rebuilt on the layout's nets.
      - 7 (``s1_use_buffer``, ``reserve[2]``, ``mem_ce[4:0]``)
    * - cells added, removed, resized, moved
      -
-     - 19, 18, 0, 0 (0.13% of 15,056 instances)
+     - 19, 18, 0, 0 (37 in all, 0.25% of 15,056 instances)
    * - nets rerouted
      -
      - 98
@@ -42,7 +42,7 @@ The ECO netlist is proved equal to the patched RTL. As a control the frozen
 netlist against the patched RTL is not equal, and the late change's split cases
 on the frozen RTL end in BENCH FAIL with 40 errors. ``signoff run
 signoff/fte_shard_eco.toml`` gave SIGNOFF PASS with its [frozen] table (ports,
-pins, pin order, outline, placement and clock tree kept) and the 3% goals. The
+pins, pin order, outline, placement and clock tree kept) and the 3% goal. The
 Murphi models were not rerun on the patched RTL; their late-change mode passes.
 
 Top and flat timing after the ECO
@@ -99,7 +99,7 @@ the same, because synthesis did not change.
      - ECO shard
    * - cells added, removed, resized
      -
-     - 19, 18, 0 (0.12% of 15,349 instances, taps and fill aside)
+     - 19, 18, 0 (37 in all, 0.24% of 15,349 instances, taps and fill aside)
    * - nets routed by the ECO
      -
      - 78
@@ -116,6 +116,28 @@ the same, because synthesis did not change.
      - +9.6 ps
      - +9.6 ps
 
-The goals of the ECO configuration stay at 451 cells, 3% of the first pass's
-15,056 instances, which is below 3% of the rebuilt shard's 15,349 (460), so the
-bound is kept with room.
+Bound on the late change
+------------------------
+
+The specification bounds the instances that a late change touches in total at
+3% of the shard. The ECO configuration therefore holds one goal,
+``cells_changed = cells_added + cells_removed + cells_resized``, at most 460.
+Earlier it held three separate goals of 451 each, which together would have
+allowed about 9% of the shard.
+
+The count is the frozen shard's routed DEF, taps and fill aside and the five
+SRAM macros counted, as ``eco/instance_count.py`` prints it from
+``build/fte_shard/6_final.def`` (``make eco-count``, which also fails when the
+configuration's goal differs from the derived bound; its bad input, a goal of
+460 against a four-instance layout, fails in ``make test-own-checks``):
+
+.. code-block:: text
+
+   components 245281: taps 2976, fill 226956, macros 5, standard cells 15344
+   instances, taps and fill aside: 15349
+   3% of them, rounded down: 460
+
+The late change adds 19 instances and removes 18, and resizes none, so it
+changes 37, 0.24% of 15,349. Those figures are from the sign-off run of
+``fte_shard_eco`` on the build of commit 9869a2a; the release run of this
+bound is in the run table.

@@ -18,6 +18,7 @@ fte_shard_eco,bench_cycles,7081
 fte_shard_eco,bench_lookup_latency_cycles,11
 fte_shard_eco,bench_ops_per_cycle,1.653
 fte_shard_eco,cell_area_um2,2616.75
+fte_shard_eco,cells_changed,37
 fte_shard_eco,core_area_um2,15992.8
 fte_shard_eco,die_area_um2,16598.4
 fte_shard_eco,excepted_endpoints,0

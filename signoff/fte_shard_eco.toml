@@ -25,19 +25,14 @@ except = [
 ]
 reason = "the gates that the ECO removes from the cones of the changed index registers"
 
-# the specification's bound on an ECO: 3% of the first pass's 15,056
-# instances, taps and fill aside, below 3% of the frozen shard's 15,349
+# the specification's bound on a late change: the instances that it adds,
+# removes or resizes together, at most 3% of the frozen shard's 15,349
+# instances, taps and fill aside (macros counted), which gives 460; the count
+# is derived by eco/instance_count.py (run record: Late change as an ECO)
 [[goal]]
-figure = "cells_added"
-max = 451
-
-[[goal]]
-figure = "cells_removed"
-max = 451
-
-[[goal]]
-figure = "cells_resized"
-max = 451
+figure = "cells_changed"
+value = "cells_added + cells_removed + cells_resized"
+max = 460
 
 [[macro]]
 name = "fakeram_256x128"
