@@ -26,6 +26,8 @@ export SHARD_CTS_ARGS = -max_skew 15
 # equivalence
 EQUIV = eqcheck
 EQUIV_RUN = $(PYTHON) tools/equiv.py
+# the line that the equivalence driver prints for a netlist that is not equal
+EQUIV_FAILED = not equivalent (eqcheck exit 1)
 
 # simulation
 SIM = poppy
