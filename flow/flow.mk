@@ -134,7 +134,7 @@ $(1)-test-checks: $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/1_synth.v
 	@status=0; $$(EQUIV_RUN) --top $(1) --netlist $(BUILD)/$(1)/cases/inverted.v --work $(BUILD)/$(1)/cases/equiv \
 	  --hints $(BUILD)/$(1)/stages $$($(1)_EQUIV_ARGS) --threads $$(EQUIV_THREADS) --wall 600 $$($(1)_FILES) \
 	  > $(BUILD)/$(1)/cases/equiv.log 2>&1 || status=$$$$?; \
-	  $$(call expect_failure,$(BUILD)/$(1)/cases/equiv.log,not equivalent (eqcheck exit 1))
+	  $$(call expect_failure,$(BUILD)/$(1)/cases/equiv.log,$$(EQUIV_FAILED))
 
 $(1)-ci: $(1)-place $(1)-check-floorplan $(1)-equiv
 endef
