@@ -158,6 +158,16 @@ the level without fill, in um2; utilization counts macros and taps too.
      - 0
      - DEF and netlists byte-identical to the run at d560632
      - Late change as an ECO
+   * - release under the corrected limits: ``make signoff`` from an empty build folder at commit eeab5c9, shard ceiling of 24,000 cells, die-area goal, one goal on the late change's instances in total
+     - shard, ECO shard, top, top around the ECO shard
+     - sign-off, SIGNOFF PASS at every level; own checks all pass
+     - +101.9 shard, +101.5 ECO, +39.4 top; +38.7 flat at SS
+     - 0
+     - +8.5 shard, +8.3 ECO, +10.9 top; +9.6 flat at FF
+     - 0
+     - 0
+     - die 16,598 um2; 37 cells changed of at most 460; DEF and netlists byte-identical to the run at 9869a2a
+     - Late change as an ECO
    * - DRC on other draws of windows, seeds 2 to 5 (shard) and 2, 3 (top), on the release run's layouts
      - shard, top
      - sign-off ``drc`` check alone
@@ -171,7 +181,10 @@ the level without fill, in um2; utilization counts macros and taps too.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 layouts of commit 8a1817d (runs of their own with ``--record``, because a
-release run only compares), and the ``signoff_*.txt`` files hold the verdict lines of the
-release run, ``own_checks.txt`` the lines of its own checks. The pictures
-are of the placed and routed shard and top of the release run at commit
-9869a2a, drawn by the flow's picture scripts and scaled to 320 pixels wide.
+release run only compares), and ``cells_changed`` recorded on the build of
+commit 9869a2a, whose layouts are byte-identical to the release run's. The
+``signoff_*.txt`` files hold the verdict lines of the release run at commit
+eeab5c9 with the ``goals`` and ``size`` items from its reports, and
+``own_checks.txt`` the lines of its own checks. The pictures are of the placed
+and routed shard and top of that run, drawn by the flow's picture scripts and
+scaled to 320 pixels wide.

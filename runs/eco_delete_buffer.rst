@@ -138,6 +138,7 @@ configuration's goal differs from the derived bound; its bad input, a goal of
    3% of them, rounded down: 460
 
 The late change adds 19 instances and removes 18, and resizes none, so it
-changes 37, 0.24% of 15,349. Those figures are from the sign-off run of
-``fte_shard_eco`` on the build of commit 9869a2a; the release run of this
-bound is in the run table.
+changes 37, 0.24% of 15,349. In the release run, ``make signoff`` at commit
+eeab5c9 from an empty build folder, ``make eco-count`` printed the lines above
+and the goals of ``fte_shard_eco`` read ``cells_changed: 37 (at most 460)``
+and the die area 16,598 um2 (16,590 to 16,610), with SIGNOFF PASS.

@@ -11,11 +11,11 @@ partition placed four times (the west pair mirrored) on a central spine.
 
 <img src="runs/fte_top_final.png" width="160" alt="fte_top, routed: four shard placements on the spine">
 
-The routed top, from the release run at commit 9869a2a.
+The routed top, from the release run at commit eeab5c9.
 
 ## Targets and results
 
-Figures come from the release run, `make signoff` at commit 9869a2a from an
+Figures come from the release run, `make signoff` at commit eeab5c9 from an
 empty build folder (whole sign-off runs of every configuration under the
 release bars, and the own checks), and from the run records under `runs/`,
 except where a row names another run. Paths through the SRAM macros rest on their
@@ -29,23 +29,29 @@ typical-only Liberty views and are estimates.
 | Port budgets | requests 365/410 ps, responses 410/365 ps, AHB-Lite 1.1 ns | met; port skew 5.6 ps | sign-off, top |
 | Throughput | at least 1.6 operations per cycle | 1.653 | bench run `+test=workload` |
 | Lookup latency | at most 13 cycles | 11 on each of 112 lookups without contention, 72 of them beside a lookup of another shard on the other lane | bench run `+test=latency` |
-| Shard utilization | 54% | 54.2% in 91.1 x 182.2 um | sign-off, shard; own check, `make check-targets` |
+| Shard utilization | 54% | 54.2% in 91.1 x 182.2 um (die 16,598 um2, held by the specification to 16,590 to 16,610) | sign-off, shard and ECO shard (`goals`); own check, `make check-targets` |
+| Cell count | about 12,000 a shard, ceiling 24,000; 16,000 at the top, ceiling 32,000 | 12,072 a shard (12,491 after the ECO), 15,413 at the top, buffers and ties aside | sign-off, `size` at both levels |
 | Channel between shards | at most 12 um | 11.91 um | own check, `make check-targets` |
 | SLVT share | at most 25% of cells | 0% | own check, `make check-targets` |
 | Static IR drop per rail | 3%, shared 1% shard and 2% top | shard 0.58%, top 1.60%, sum 2.18% | sign-off, both levels; own check, `make check-targets` |
-| Late change | at most 3% of the shard's instances; every level signs off again | 19 added, 18 removed of 15,349 (0.12%); shard setup +101.5 ps, hold +8.3 ps; flat func setup +38.7 ps, hold +9.6 ps | sign-off, `fte_shard_eco` and `fte_top_eco`; flat timing after the ECO |
+| Late change | at most 3% of the shard's instances; every level signs off again | 19 added, 18 removed, 0 resized: 37 of 15,349 instances, taps and fill aside (0.24%, bound 460); shard setup +101.5 ps, hold +8.3 ps; flat func setup +38.7 ps, hold +9.6 ps | sign-off, `fte_shard_eco` (`goals`: `cells_changed`) and `fte_top_eco`; `make eco-count`; flat timing after the ECO |
 | DRC and LVS | no class beyond a stock block's | clean (sampled windows) | sign-off, both levels |
 | Flat timing across both levels | no negative slack | func setup +38.7 ps at SS and +257.0 ps at FF, hold +26.0 ps at SS and +9.6 ps at FF; shift met | own check, `make check-flat-timing` |
 
-Status at this commit: the design is signed off. The release run,
-`make signoff` at commit 9869a2a from an empty build folder, gave SIGNOFF PASS
+Status at this commit: the design is signed off at commit eeab5c9; the
+commits after it change only records under `runs/` and documents. The release run,
+`make signoff` at commit eeab5c9 from an empty build folder, gave SIGNOFF PASS
 under the release bars for `fte_shard`, `fte_top`, the ECO shard
-`fte_shard_eco` and the top around it `fte_top_eco`, both ECO configurations
-with their `[frozen]` tables (verdict lines in `runs/signoff_*.txt`), and every
-own check passed (`runs/own_checks.txt`):
-flat timing before and after the ECO, the scan shift simulation of all 24
-chains, the four-state simulation, the targets check and the floorplan and
-scan check on the routed shard. The shard outline is 91.1 x 182.2 um and the
+`fte_shard_eco` and the top around it `fte_top_eco`, with the shard's limits
+as corrected at RTL freeze (24,000 cells, die area 16,590 to 16,610 um2) and
+the late change held to one bound on the instances it touches; both ECO
+configurations ran with their `[frozen]` tables (verdict, `goals` and size
+lines in `runs/signoff_*.txt`), and every own check passed
+(`runs/own_checks.txt`): flat timing before and after the ECO, the scan shift
+simulation of all 24 chains, the four-state simulation, the targets check, the
+floorplan and scan check on the routed shard and the derivation of the late
+change's bound. Its layouts and netlists are byte-identical to those of the
+release run at commit 9869a2a. The shard outline is 91.1 x 182.2 um and the
 die 212.22 x 416.61 um. The RTL is frozen at commit 3c95ab5, and the late
 change enters only as the ECO patch. `signoff/pending` is empty.
 
@@ -92,8 +98,8 @@ The test command is `.ci/run`, which installs what it needs and calls
 `make ci`: the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the shard flow through placement with its floorplan and
 scan checks and the equivalence proof, the own checks' bad inputs, and the
-early sign-off of both levels. From a fresh clone of commit 9869a2a with an empty
-`HOME` it took 8 minutes with eight jobs. `make signoff` rebuilds every level
+early sign-off of both levels. From a fresh clone of commit eeab5c9 with an empty
+`HOME` it took 8 minutes with six jobs, beside the release run. `make signoff` rebuilds every level
 from a clean checkout to GDS, the late-change ECO included, runs the sign-off
 command with its release bars (no item may be open) and then the project's own
 checks (`make own-checks`, and flat timing again after the ECO). The sign-off
