@@ -14,7 +14,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout into
-``build/handoff``. None of them is committed.
+``build/handoff``, checks that each SDC loads on its own, and writes the
+listing ``build/handoff/MANIFEST.txt`` (each file with its size, sha256 and
+purpose, the empty SRAM cells and their placements, and the sign-off reports'
+words on them). None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +26,8 @@ Hand-off views
      - Shard (``fte_shard``)
      - Top (``fte_top``)
    * - GDS
-     - frozen and after the ECO
-     - assembled with the four shards, frozen and after the ECO
+     - frozen and after the ECO; SRAM cells empty (below)
+     - assembled with the four shards, frozen and after the ECO; SRAM cells empty (below)
    * - LEF abstract
      - yes
      - yes
@@ -38,17 +41,97 @@ Hand-off views
      - one, frozen and after the ECO, because the kit has one set of RC rules for every corner
      - one, for flat timing with the shard's own SPEF
    * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
+     - ``fte_shard.func.sdc`` and ``fte_shard.shift.sdc``, standalone (below)
+     - ``fte_top.func.sdc`` and ``fte_top.shift.sdc``, standalone (below)
    * - Pin order
      - west edge, spine field order
      - south and north edges, from the interface specification
    * - Budgets
-     - port budgets of the shard (below)
+     - ``fte_shard_budget.func.sdc`` and ``fte_shard_budget.shift.sdc``: clock, mode constants, port delays by port group, drive and load
+     -
+   * - Listing
+     - ``MANIFEST.txt`` for the whole hand-off
      -
 
 The SRAM macros have typical Liberty views only. Their paths carry a 10%
 derate, and every timing or power figure that rests on them is an estimate.
+
+The hand-off SDC files stand alone. The project's constraints under
+``constraints/`` are not handed off: they source the sign-off command's helper
+and read the flow's variables. The timer writes each level's ``func`` and
+``shift`` SDC (``write_sdc``) after reading the project's constraints on the
+routed layout with its SPEF and clock tree (``flow/handoff/write_sdc.tcl``),
+so the clocks are propagated, and each port delay that the constraints give
+against the clock's mean arrival is written as a number. The port budgets are
+set against the clock's mean insertion delay at the level's registers (macros
+and clock gates aside), so each written delay holds that mean: a ``-max``
+delay the mean at SS, where setup is signed off, and a ``-min`` delay the
+mean at FF, where hold is. An input's written delay is the budget plus the
+mean, an output's the budget minus it. Measured on the routed layouts of the
+release run at commit eeab5c9 (``make handoff``; each SDC's header repeats
+them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and clock
+     - Mean insertion delay at SS (``-max``)
+     - Mean insertion delay at FF (``-min``)
+   * - ``fte_shard``, ``core_clk``
+     - 211.4 ps
+     - 129.9 ps
+   * - ``fte_top``, ``core_clk``
+     - 416.7 ps
+     - 226.4 ps
+   * - ``fte_top``, ``hclk``
+     - 103.9 ps
+     - 55.1 ps
+
+Setup at SS and hold at FF therefore see the boundary that sign-off saw. A
+hold check at SS with these files sees inputs earlier and outputs' hold
+requirements earlier than sign-off did, by the difference of the two means
+(81.5 ps in the shard, 190.3 ps for the top's ``core_clk``, 48.8 ps for
+``hclk``); a setup check at FF sees the reverse. ``set_driving_cell`` names
+the kit's SS library (``asap7sc7p5t_INVBUF_RVT_SS_nldm_211120``).
+
+``make handoff`` fails when a view that it writes does not load. Each SDC, and
+each budget file, is read once with the netlist and Liberty views that it
+belongs to (the shard: its hand-off ``6_final.v`` with the kit's ASAP7 Liberty
+at SS and the SRAMs' Liberty; the top: its netlist with the shard's
+``fte_shard_slow.lib`` and the same kit libraries) in a session that takes only
+hand-off and kit paths (``flow/checks/handoff_views.tcl``, ``make
+check-handoff``). A ``source``, a variable or the sign-off helper in the file,
+any warning or error while it is read (an object not found, an unknown command
+or library), a missing clock, or any fault of ``check_setup`` (unconstrained
+endpoints, inputs without a delay, registers without a clock, loops) fails the
+view, and so does a session that ends without its verdict. ``make
+test-own-checks`` runs the check on a small bad input whose clock definition is
+missing (``tests/cases/checks/handoff_bad.sdc``).
+
+SRAM macros in the GDS
+----------------------
+
+The kit has LEF and Liberty views of its SRAM models and no layout, so every
+hand-off GDS holds the SRAM masters ``fakeram_256x128`` and ``fakeram7_256x32``
+as empty cells under those names: four ``fakeram_256x128`` and one
+``fakeram7_256x32`` in each shard, 20 in the top through its four shard
+placements. Chip assembly must merge in one SRAM layout for each of the two
+cell names, drawn to that cell's LEF (origin, outline and pins), before DRC,
+LVS and tape-out; the instances stand where the GDS places them, which are the
+placements in the shard's routed DEF. ``MANIFEST.txt`` lists each empty cell
+with its placements, as read from the hand-off GDS files.
+
+Sign-off treated the macros as black boxes. In the release run, ``make
+signoff`` at commit eeab5c9, the sign-off command's DRC and LVS of the shard
+both note "black boxes with no layout, taken as their LEF pins:
+fakeram7_256x32, fakeram_256x128", and its LVS notes "asap7 has no LVS deck:
+the GDS's metal and vias were traced to the cells' pins, and no device was
+extracted". The top's LVS notes that same lack of a deck and "traced to their
+pins, and not checked inside: fte_shard", and the top's DRC, whose notes name
+no black box, ran its deck on sampled windows ("the deck ran on 185 of the
+die's 924 windows"; 38 of 190 in the shard). ``MANIFEST.txt`` quotes these
+reports in full where their inputs hold the hand-off's GDS. No check looked inside an SRAM, and the merged layouts must be checked
+against the wires that reach their pins.
 
 Clocks and resets at the boundary
 ---------------------------------
@@ -85,8 +168,14 @@ and 10 fF load. In ``shift`` every port that has a delay gets 4.0 ns each way.
 parser should drive it straight from a register.
 
 The shard's own budgets, for a team that places it elsewhere, are inputs
-arriving 410 ps after the edge and outputs required 455 ps before it, both
-against ``core_clk``, with every boundary signal registered on both sides.
+arriving 410 ps after the edge and outputs required 455 ps before it in
+``func`` (4.0 ns each way in ``shift``), both against ``core_clk`` at the
+shard's registers, with every boundary signal registered on both sides. The
+hand-off holds them as ``fte_shard/fte_shard_budget.func.sdc`` and
+``fte_shard_budget.shift.sdc``, written by ``flow/handoff/budget.py`` from the
+shard's hand-off SDC: the clock, the mode's constants, one delay line a port
+group and bound (request, response, configuration, counters, reset and scan),
+and drive and load, with the mean insertion delays added in as above.
 
 After reset
 -----------

@@ -116,6 +116,53 @@ check-targets:
 	  --shard-report $(TARGETS_SHARD_REPORT) --top-report $(TARGETS_TOP_REPORT) --interface doc/interface.rst \
 	  $(addprefix --lef ,$(PLATFORM_LEFS) $(TARGETS_SHARD_LEF)) $(if $(TARGETS_ONLY),--only $(TARGETS_ONLY))
 
+# hand-off views
+# Each hand-off SDC is read once with the netlist and Liberty views that it
+# belongs to, in a session that takes nothing from the project but the paths
+# below (flow/checks/handoff_views.tcl): the kit's Liberty at SS with the SRAMs',
+# and at the top the shard's hand-off view. A warning or error while reading,
+# a file or variable from outside, an unconstrained endpoint or a session that
+# ends without its verdict fails the view; every view runs, and the target
+# fails after them if any failed.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_CHECK_OUT ?= $(HANDOFF_DIR)/checks
+KIT_SS_LIBERTY = $(foreach vt,LVT RVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
+  INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  SEQ_$(vt)_SS_nldm_220123.lib)) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+# NAME:TOP:NETLIST:SDC:LIBERTY (in the hand-off folder; LIBERTY may be -)
+HANDOFF_CHECKS = fte_shard.func:fte_shard:fte_shard/6_final.v:fte_shard/fte_shard.func.sdc:- \
+  fte_shard.shift:fte_shard:fte_shard/6_final.v:fte_shard/fte_shard.shift.sdc:- \
+  fte_shard_budget.func:fte_shard:fte_shard/6_final.v:fte_shard/fte_shard_budget.func.sdc:- \
+  fte_shard_budget.shift:fte_shard:fte_shard/6_final.v:fte_shard/fte_shard_budget.shift.sdc:- \
+  fte_top.func:fte_top:fte_top/6_final.v:fte_top/fte_top.func.sdc:fte_shard/fte_shard_slow.lib \
+  fte_top.shift:fte_top:fte_top/6_final.v:fte_top/fte_top.shift.sdc:fte_shard/fte_shard_slow.lib
+
+.PHONY: check-handoff check-handoff-view
+
+check-handoff:
+	@status=0; for item in $(HANDOFF_CHECKS); do \
+	  set -- $$(echo $$item | tr : ' '); \
+	  extra=$$([ "$$5" = - ] || echo $(HANDOFF_DIR)/$$5); \
+	  $(MAKE) --no-print-directory -f flow/checks.mk check-handoff-view VIEW_NAME=$$1 VIEW_TOP=$$2 \
+	    VIEW_NETLIST=$(HANDOFF_DIR)/$$3 VIEW_SDC=$(HANDOFF_DIR)/$$4 VIEW_LIBERTY="$(KIT_SS_LIBERTY) $$extra" \
+	    HANDOFF_CHECK_OUT=$(HANDOFF_CHECK_OUT) || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-handoff: FAIL, logs in $(HANDOFF_CHECK_OUT)"; exit 1; fi; \
+	echo "check-handoff: PASS"
+
+# one view: VIEW_NAME, VIEW_TOP, VIEW_NETLIST, VIEW_SDC, VIEW_LIBERTY
+check-handoff-view:
+	@mkdir -p $(HANDOFF_CHECK_OUT)
+	@log=$(HANDOFF_CHECK_OUT)/$(VIEW_NAME).log; rm -f $$log; status=0; \
+	VIEW_NAME=$(VIEW_NAME) VIEW_TOP=$(VIEW_TOP) VIEW_NETLIST=$(VIEW_NETLIST) VIEW_SDC=$(VIEW_SDC) \
+	  VIEW_LIBERTY="$(VIEW_LIBERTY)" VIEW_OUT=$(HANDOFF_CHECK_OUT) \
+	  $(CHECK_PNR_RUN) -log $$log flow/checks/handoff_views.tcl > /dev/null 2>&1 || status=$$?; \
+	[ -f $$log ] && grep -E "^handoff_views: |^Error" $$log; \
+	if [ ! -f $$log ] || ! grep -q "^handoff_views: \(PASS\|FAIL\) $(VIEW_NAME)" $$log; then \
+	  echo "handoff_views: FAIL $(VIEW_NAME): the session ended without a verdict (exit $$status)"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q "^handoff_views: PASS $(VIEW_NAME)$$" $$log; then \
+	  echo "handoff_views: FAIL $(VIEW_NAME) (exit $$status), log in $$log"; exit 1; fi
+
 # bad inputs under tests/cases/checks, each with the words that its failure must print
 CASES = tests/cases/checks
 CASES_OUT = $(CHECKS_OUT)/cases
@@ -150,3 +197,7 @@ test-own-checks:
 	  FLAT_SHARD_NETLIST=$(CASES)/flat_shard.v FLAT_SHARD_SPEF=$(CASES)/flat_shard.spef FLAT_SDC=$(CASES)/flat_tight.sdc \
 	  $(CHECK_PNR_RUN) -log $(CASES_OUT)/flat_timing.log flow/checks/flat_timing.tcl > /dev/null 2>&1 || status=$$?; \
 	  $(call expect_check_failure,$(CASES_OUT)/flat_timing.log,FAIL.func.slow.setup.slack)
+	@status=0; $(MAKE) --no-print-directory -f flow/checks.mk check-handoff-view VIEW_NAME=handoff_bad VIEW_TOP=handoff_bad \
+	  VIEW_NETLIST=$(CASES)/handoff_bad.v VIEW_SDC=$(CASES)/handoff_bad.sdc VIEW_LIBERTY="$(KIT_SS_LIBERTY)" \
+	  HANDOFF_CHECK_OUT=$(CASES_OUT)/handoff > $(CASES_OUT)/handoff.log 2>&1 || status=$$?; \
+	  $(call expect_check_failure,$(CASES_OUT)/handoff.log,FAIL.handoff_bad not.found the.SDC.defines.no.clock)

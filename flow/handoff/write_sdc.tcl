@@ -1,0 +1,118 @@
+# The hand-off SDC of one level and mode, as the timer writes it once the
+# project's constraints are read on the routed layout with its clock tree.
+# The clocks are then propagated, and every port delay that the constraints
+# give against a clock's mean arrival at the level's registers (the sign-off
+# helper's at_mean_arrival) is resolved to a number: a -max delay with the mean
+# insertion delay at the slow corner (SS), where setup is signed off, and a
+# -min delay with the one at the fast corner (FF), where hold is. The written
+# file then needs nothing of the project: no helper, no variables.
+set block $::env(HANDOFF_BLOCK)
+set mode $::env(HANDOFF_MODE)
+set output $::env(HANDOFF_SDC)
+source flow/$block/setup.tcl
+
+read_db $build_dir/6_final.odb
+read_liberties
+if {$block eq "fte_top"} {
+  read_shard_liberties
+}
+set_layer_values
+read_spef $build_dir/6_final.spef
+set ::clock_tree_built 1
+
+# clock {slow ps fast ps}: the mean insertion delay at each corner
+set ::handoff_latency {}
+proc mean_latency {clock} {
+  if {![dict exists $::handoff_latency $clock]} {
+    set corners {}
+    foreach corner {slow fast} {
+      dict set corners $corner [mean_clock_arrival $clock $corner]
+    }
+    dict set ::handoff_latency $clock $corners
+  }
+  return [dict get $::handoff_latency $clock]
+}
+
+# set_input_delay and set_output_delay with -reference_pin become the same
+# delay against the ideal edge, which a propagated clock reaches the registers
+# after: an input arrives that much later, an output is needed that much later
+proc resolve_delay {command args} {
+  set words {}
+  set positional {}
+  set clock ""
+  set reference 0
+  set sides {}
+  for {set i 0} {$i < [llength $args]} {incr i} {
+    set word [lindex $args $i]
+    if {$word eq "-reference_pin"} {
+      set reference 1
+      incr i
+    } elseif {$word eq "-clock"} {
+      incr i
+      set clock [lindex $args $i]
+      lappend words -clock $clock
+    } elseif {$word in {-max -min}} {
+      lappend sides [string range $word 1 end]
+    } elseif {[string match -* $word] && ![string is double -strict $word]} {
+      lappend words $word
+    } else {
+      lappend positional $word
+    }
+  }
+  if {!$reference} {
+    return [::handoff_plain_$command {*}$args]
+  }
+  if {[llength $positional] != 2} {
+    error "$command: can't resolve the reference pin in: $args"
+  }
+  lassign $positional delay objects
+  if {![llength $sides]} {
+    set sides {max min}
+  }
+  set latency [mean_latency [get_name [get_clocks $clock]]]
+  set sign [dict get {set_input_delay 1 set_output_delay -1} $command]
+  foreach side $sides {
+    set corner [dict get {max slow min fast} $side]
+    set resolved [expr {$delay + $sign * [dict get $latency $corner]}]
+    ::handoff_plain_$command {*}$words -$side [format %.1f $resolved] $objects
+  }
+}
+
+set commands {set_input_delay set_output_delay}
+foreach command $commands {
+  rename ::$command ::handoff_plain_$command
+  proc ::$command {args} "resolve_delay $command {*}\$args"
+}
+set failed [catch {read_constraints constraints/$block.$mode.sdc} message]
+foreach command $commands {
+  rename ::$command {}
+  rename ::handoff_plain_$command ::$command
+}
+if {$failed} {
+  error $message
+}
+if {![dict size $::handoff_latency]} {
+  error "no port delay took a reference pin, so constraints/$block.$mode.sdc was not read with the clock tree"
+}
+
+set written $output.written
+write_sdc -no_timestamp -digits 4 $written
+
+# the file as written, under a header that names the latencies taken in
+set channel [open $written]
+set text [read $channel]
+close $channel
+file delete $written
+set channel [open $output w]
+puts $channel "# $block, $mode mode: constraints/$block.$mode.sdc as the timer wrote them from the routed layout"
+puts $channel "# with its clock tree, clocks propagated. Port delays that the constraints give against the"
+puts $channel "# clock's mean insertion delay at the level's registers are resolved to numbers: -max"
+puts $channel "# delays take the mean at SS, -min delays the mean at FF."
+dict for {clock corners} $::handoff_latency {
+  puts $channel [format "# %s mean insertion delay: %.1f ps at SS, %.1f ps at FF" $clock [dict get $corners slow] [dict get $corners fast]]
+  puts [format "write_sdc: %s %s %s mean insertion delay %.1f ps at SS, %.1f ps at FF" $block $mode $clock \
+    [dict get $corners slow] [dict get $corners fast]]
+}
+puts -nonewline $channel $text
+close $channel
+puts "write_sdc: $block $mode written to $output"

@@ -105,7 +105,12 @@ command with its release bars (no item may be open) and then the project's own
 checks (`make own-checks`, and flat timing again after the ECO). The sign-off
 command's figures are recorded in `runs/signoff.csv` by runs of their own,
 because a release run only compares against the record. `make handoff` writes
-the hand-off views to `build/handoff` (see the integration notes). `make model` runs the Murphi
+the hand-off views to `build/handoff` with a listing, `MANIFEST.txt` (see the
+integration notes), and fails if a hand-off SDC does not load on its own. Its
+GDS files hold the SRAM macros (`fakeram_256x128`, `fakeram7_256x32`) as empty
+cells, because the kit has no layout for them: chip assembly must merge in
+their layouts, and sign-off's DRC and LVS took them as black boxes at their
+LEF pins. `make model` runs the Murphi
 models outside CI.
 
 Required tools: the installed `signoff` command (the project's sign-off), the
