@@ -120,7 +120,20 @@ entry, saturating at 3; an UPDATE of an entry whose age is already 3 counts in t
 never counts there. The split record holds the level at which the bucket's
 entries were last placed. When an operation reads a bucket whose record does not
 agree with the level that the index used, the ``index_faults`` counter counts it.
-It is zero in correct operation.
+Each such read counts once, whatever the opcode (a LOOKUP's read too), and so
+does the mover's read of the bucket that it splits; the outcome of the operation
+is that of the valid bits and slots read. It is zero in correct operation.
+
+The metadata word of bucket ``b`` is word ``b`` of the shard's metadata macro
+(``fakeram7_256x32``): bits [3:0] are the valid bits of slots 0 to 3, bits
+[2i+5:2i+4] the age of slot i, [15:12] the split record and [31:16] zero. The
+post-reset clear writes every bucket's word once, with the start level as its
+split record and every other bit zero: no slot valid, every age 0. An operation
+writes the metadata word of its bucket only when it changes a slot of it, once:
+INSERT into a slot, UPDATE of a slot entry (also when its age stays 3) and DELETE
+of a slot entry. A LOOKUP, and an INSERT, UPDATE or DELETE that acts on the
+stash or returns EXISTS, FULL or MISS, writes no metadata. Operations on the
+mover buffer (see Mover) change the buffer and write no macro.
 
 Mover
 -----
@@ -153,6 +166,17 @@ A LOOKUP with no contention is loaded into the egress register on the 11th
 is seen on ``rspN_valid`` during cycle 11 after acceptance. The limit is 13. The
 engine sustains 1.6 operations per cycle on both lanes together with 20% inserts
 and the mover running, from start level 4.
+
+An operation enters the request queue of its shard on the second ``core_clk``
+edge after the edge that accepted it when every older operation has entered by
+then and its queue has room. Each lane passes its operations on in order, one an
+edge. An operation that waits behind the other lane's oldest operation, which
+waits for room in its own shard's queue, enters on the same edge as that
+operation, provided no operation of that lane lies between them in acceptance
+order and its own queue has room. Younger operations waiting behind the older
+one make no difference, and the two lanes are alike in both roles. From its
+entry, a LOOKUP with no contention in its shard or on its response lane is
+loaded into the egress register on the ninth edge.
 
 Top ports
 ---------

@@ -954,6 +954,33 @@ def run_backpressure():
                 steps[shard] += 1
                 case.op(opcode, keys[shard], case.value(), lane)
             case.drain()
+
+    case.note("backpressure: a younger operation enters its shard queue on the edge on which the older head of the "
+              "other lane, held behind a full shard, enters; the same in both lane roles and with a younger "
+              "operation behind the held head")
+    # flag 8: the responses of the window all come the same number of edges after acceptance
+    def same_latency():
+        fields = case.lines[-1].split()
+        fields[10] = str(int(fields[10]) | 8)
+        case.lines[-1] = " ".join(fields)
+    for variant in ("held1", "held0", "behind1", "behind0"):
+        blocked = 1 if variant.endswith("1") else 0
+        shard_a = case.rng.randrange(4)
+        shard_b = (shard_a + 1 + case.rng.randrange(3)) % 4
+        shard_c = [shard for shard in range(4) if shard not in (shard_a, shard_b)][0]
+        keys_a = [case.keys.take(shard_a) for _ in range(4)]
+        key_b = case.keys.take(shard_b)
+        key_c = case.keys.take(shard_c)
+        case.emit("block %d 120" % blocked)
+        # 15 lookups fill shard A's queues while the lane's responses are held, so the last waits at the head
+        for index in range(15):
+            case.op(LOOKUP, keys_a[index % 4], 0, blocked, 1)
+        case.op(LOOKUP, key_b, 0, 1 - blocked, 1)
+        same_latency()
+        if variant.startswith("behind"):
+            case.op(LOOKUP, key_c, 0, blocked, 1)
+        case.drain()
+    case.emit("samelat 4")
     case.counters()
     case.spine_live()
     return case
@@ -1154,6 +1181,36 @@ def run_full():
             case.op(INSERT, key, case.value(), index % 2)
         case.drain()
         case.counters(shards=[2], indices=[2, 4, C_STASH_USED])
+
+    case.note("full: metadata writes of each outcome, counted in the metadata macro models (interface, Hash and table)")
+    case.configure(config_word(8, 0, 0))
+    bucket = case.rng.randrange(256)
+    crowd = [case.keys.take(0, 256, bucket) for _ in range(17)]
+    absent = case.keys.take(0, 256, bucket)
+    case.emit("metaw_begin")
+    for index, key in enumerate(crowd[:4]):
+        out = case.op(INSERT, key, case.value(), index % 2)
+        assert out["status"] == 2
+    case.emit("metaw 4")
+    # the stash takes the rest, then FULL; no outcome here changes the bucket's metadata
+    for index, key in enumerate(crowd[4:]):
+        out = case.op(INSERT, key, case.value(), index % 2)
+        assert out["status"] == (2 if index < 12 else 6)
+    for index, key in enumerate([crowd[0], crowd[5]]):
+        case.op(INSERT, key, case.value(), index)
+        case.op(LOOKUP, key, 0, 1 - index)
+    case.op(LOOKUP, absent, 0, 0)
+    case.op(UPDATE, absent, case.value(), 1)
+    case.op(DELETE, absent, 0, 0)
+    case.op(UPDATE, crowd[6], case.value(), 1)
+    case.op(DELETE, crowd[7], 0, 0)
+    case.emit("metaw 0")
+    # slot entries: an UPDATE, saturated age included, and a DELETE write it once each
+    for step in range(5):
+        case.op(UPDATE, crowd[1], case.value(), step % 2)
+    case.op(DELETE, crowd[2], 0, 1)
+    case.emit("metaw 6")
+    case.counters(shards=[0])
     return case
 
 
@@ -1259,6 +1316,12 @@ def run_config():
             case.emit("cntset %d %d %d 4 0" % (shard, C_LEVEL, level))
         case.config_idle()
     case.counters(indices=[C_INDEX_FAULTS])
+
+    case.note("config: the post-reset clear writes each bucket's metadata word empty, its split record the start level")
+    for level in (5, 8):
+        case.emit("metarec")
+        case.configure(config_word(level, 0, 0))
+        case.emit("metaclear %d" % level)
     return case
 
 
@@ -1304,6 +1367,28 @@ def run_counters():
         case.op(LOOKUP, present[index % len(present)], 0, 2)
     case.repeat((1 << 20) // 64, 64)
     case.counters(shards=[0], indices=[C_LOOKUPS, C_LOOKUP_HITS])
+
+    case.note("counters: index_faults counts each operation's read whose split record disagrees with the index, "
+              "made so by the metadata model")
+    case.configure(config_word(4, 0, 0))
+    bucket = 9
+    present = [case.keys.take(shard, 16, bucket) for shard in range(4)]
+    absent = [case.keys.take(shard, 16, bucket) for shard in range(4)]
+    for index, key in enumerate(present):
+        case.op(INSERT, key, case.value(), index % 2)
+    case.counters(indices=[C_INDEX_FAULTS])
+    # the split record of bucket 9 (level 4) reads as 5 in every shard: a LOOKUP hit, a LOOKUP miss and an
+    # INSERT that finds its key, each one read
+    case.emit("fault %02x %08x" % (bucket, 0x1000))
+    for index, key in enumerate(present):
+        case.op(LOOKUP, key, 0, index % 2)
+        case.op(LOOKUP, absent[index], 0, 1 - index % 2)
+        case.op(INSERT, key, case.value(), index % 2)
+    case.emit("fault_off")
+    for shard in range(4):
+        case.emit("cnt %d %d 3 3 0" % (shard, C_INDEX_FAULTS))
+    case.emit("sync_ahb")
+    case.counters(indices=[C_LOOKUPS, C_LOOKUP_HITS, 3, C_LIVE])
     return case
 
 
