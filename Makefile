@@ -67,8 +67,10 @@ signoff:
 HANDOFF = build/handoff
 TOP_VIEW_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
-HANDOFF_SDC = $(foreach level,fte_shard fte_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level).$(mode).sdc))
-HANDOFF_BUDGETS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/fte_shard/fte_shard_budget.$(mode).sdc)
+HANDOFF_CORNERS = slow fast
+HANDOFF_VARIANTS = $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode).,$(HANDOFF_CORNERS)))
+HANDOFF_SDC = $(foreach level,fte_shard fte_top,$(foreach variant,$(HANDOFF_VARIANTS),$(HANDOFF)/$(level)/$(level).$(variant).sdc))
+HANDOFF_BUDGETS = $(foreach variant,$(HANDOFF_VARIANTS),$(HANDOFF)/fte_shard/fte_shard_budget.$(variant).sdc)
 
 $(HANDOFF)/fte_top/fte_top.lef: build/fte_top/6_final.odb flow/fte_top/abstract.tcl
 	mkdir -p $(HANDOFF)/fte_top
@@ -78,38 +80,39 @@ $(HANDOFF)/fte_top/fte_top.lef: build/fte_top/6_final.odb flow/fte_top/abstract.
 	  || { rm -f $@; tail -20 $(HANDOFF)/fte_top/abstract_$$corner.log; exit 1; }; \
 	done
 
-# The SDC of each level and mode, standalone: the timer writes it after the
-# project's constraints are read on the routed layout with the clock tree,
+# The SDC of each level, mode and corner, standalone: the timer writes it after
+# the project's constraints are read on the routed layout with the clock tree,
 # the clocks propagated and the delays against the mean clock arrival resolved
-# to numbers (flow/handoff/write_sdc.tcl).
-# write_handoff_sdc LEVEL, MODE, SETTINGS
+# to numbers at that corner.
+# write_handoff_sdc LEVEL, MODE.CORNER, SETTINGS
 define write_handoff_sdc
 mkdir -p $(HANDOFF)/$(1)
-HANDOFF_BLOCK=$(1) HANDOFF_MODE=$(2) HANDOFF_SDC=$(HANDOFF)/$(1)/$(1).$(2).sdc BUILD_DIR=build/$(1) $(3) \
+HANDOFF_BLOCK=$(1) HANDOFF_MODE=$(word 1,$(subst ., ,$(2))) HANDOFF_CORNER=$(word 2,$(subst ., ,$(2))) \
+  HANDOFF_SDC=$(HANDOFF)/$(1)/$(1).$(2).sdc BUILD_DIR=build/$(1) $(3) \
   $(CHECK_PNR_RUN) -log $(HANDOFF)/$(1)/write_sdc.$(2).log flow/handoff/write_sdc.tcl > /dev/null \
   || { rm -f $(HANDOFF)/$(1)/$(1).$(2).sdc; grep -E "^write_sdc|^Error" $(HANDOFF)/$(1)/write_sdc.$(2).log; exit 1; }
 @grep "^write_sdc: " $(HANDOFF)/$(1)/write_sdc.$(2).log
 endef
 
-$(HANDOFF)/fte_shard/fte_shard.%.sdc: build/fte_shard/6_final.odb build/fte_shard/6_final.spef constraints/fte_shard.%.sdc \
-  flow/handoff/write_sdc.tcl flow/fte_shard/setup.tcl $(FLOW_LIBRARY)
+$(HANDOFF)/fte_shard/fte_shard.%.sdc: build/fte_shard/6_final.odb build/fte_shard/6_final.spef \
+  $(addprefix constraints/fte_shard.,$(addsuffix .sdc,$(HANDOFF_MODES))) flow/handoff/write_sdc.tcl flow/fte_shard/setup.tcl \
+  $(FLOW_LIBRARY)
 	$(call write_handoff_sdc,fte_shard,$*)
 
-$(HANDOFF)/fte_top/fte_top.%.sdc: build/fte_top/6_final.odb build/fte_top/6_final.spef constraints/fte_top.%.sdc \
-  build/fte_shard/fte_shard_slow.lib build/fte_shard/fte_shard_fast.lib flow/handoff/write_sdc.tcl flow/fte_top/setup.tcl \
-  $(FLOW_LIBRARY)
+$(HANDOFF)/fte_top/fte_top.%.sdc: build/fte_top/6_final.odb build/fte_top/6_final.spef \
+  $(addprefix constraints/fte_top.,$(addsuffix .sdc,$(HANDOFF_MODES))) build/fte_shard/fte_shard_slow.lib \
+  build/fte_shard/fte_shard_fast.lib flow/handoff/write_sdc.tcl flow/fte_top/setup.tcl $(FLOW_LIBRARY)
 	$(call write_handoff_sdc,fte_top,$*,SHARD_VIEWS=build/fte_shard)
 
-# the shard's boundary budget of each mode, from its hand-off SDC
+# the shard's boundary budget of each mode and corner, from its hand-off SDC
 $(HANDOFF)/fte_shard/fte_shard_budget.%.sdc: $(HANDOFF)/fte_shard/fte_shard.%.sdc flow/handoff/budget.py
-	$(PYTHON) flow/handoff/budget.py --sdc $< --mode $* --output $@ || { rm -f $@; exit 1; }
+	$(PYTHON) flow/handoff/budget.py --sdc $< --mode $(word 1,$(subst ., ,$*)) --output $@ || { rm -f $@; exit 1; }
 
 .PHONY: handoff-sdc
 handoff-sdc: $(HANDOFF_SDC) $(HANDOFF_BUDGETS)
 
-# The views are built first, the top before the shard's views, so that the
-# shard's view stamp is taken as the top's build takes it. A hand-off SDC that
-# is a copy of the project's (as earlier hand-offs held) is removed and written.
+# The top is built before the shard's views, so that the shard's view stamp
+# is taken as the top's build takes it.
 handoff: $(HANDOFF)/fte_top/fte_top.lef
 	$(MAKE) fte_top-gds fte_shard-abstract eco eco-top
 	mkdir -p $(HANDOFF)/fte_shard $(HANDOFF)/fte_shard_eco $(HANDOFF)/fte_top_eco
@@ -121,9 +124,6 @@ handoff: $(HANDOFF)/fte_top/fte_top.lef
 	cp build/fte_top_eco/6_final.gds $(HANDOFF)/fte_top_eco
 	$(PYTHON) flow/pin_order.py --def build/fte_shard/6_final.def --output $(HANDOFF)/fte_shard/pin_order.txt
 	$(PYTHON) flow/pin_order.py --def build/fte_top/6_final.def --output $(HANDOFF)/fte_top/pin_order.txt
-	@for file in $(HANDOFF_SDC); do \
-	  if [ -f $$file ] && ! grep -q "^# Created by write_sdc" $$file; then echo "removing $$file, not written by the timer"; rm -f $$file; fi; \
-	done
 	$(MAKE) handoff-sdc
 	$(MAKE) check-handoff HANDOFF_DIR=$(HANDOFF)
 	$(PYTHON_EXE) flow/handoff/manifest.py --handoff $(HANDOFF) --output $(HANDOFF)/MANIFEST.txt \

@@ -41,13 +41,13 @@ words on them). None of them is committed.
      - one, frozen and after the ECO, because the kit has one set of RC rules for every corner
      - one, for flat timing with the shard's own SPEF
    * - SDC
-     - ``fte_shard.func.sdc`` and ``fte_shard.shift.sdc``, standalone (below)
-     - ``fte_top.func.sdc`` and ``fte_top.shift.sdc``, standalone (below)
+     - ``fte_shard.MODE.CORNER.sdc`` for the ``func`` and ``shift`` modes at SS (``slow``) and FF (``fast``), standalone (below)
+     - ``fte_top.MODE.CORNER.sdc``, the same four, standalone (below)
    * - Pin order
      - west edge, spine field order
      - south and north edges, from the interface specification
    * - Budgets
-     - ``fte_shard_budget.func.sdc`` and ``fte_shard_budget.shift.sdc``: clock, mode constants, port delays by port group, drive and load
+     - ``fte_shard_budget.MODE.CORNER.sdc``, the same four: clock, mode constants, port delays by port group, drive and load
      -
    * - Listing
      - ``MANIFEST.txt`` for the whole hand-off
@@ -64,19 +64,21 @@ routed layout with its SPEF and clock tree (``flow/handoff/write_sdc.tcl``),
 so the clocks are propagated, and each port delay that the constraints give
 against the clock's mean arrival is written as a number. The port budgets are
 set against the clock's mean insertion delay at the level's registers (macros
-and clock gates aside), so each written delay holds that mean: a ``-max``
-delay the mean at SS, where setup is signed off, and a ``-min`` delay the
-mean at FF, where hold is. An input's written delay is the budget plus the
-mean, an output's the budget minus it. Measured on the routed layouts of the
-release run at commit eeab5c9 (``make handoff``; each SDC's header repeats
-them):
+and clock gates aside), and that mean differs between the corners, so each
+mode is written once for SS and once for FF, each file with the mean of its
+own corner in its ``-max`` and ``-min`` delays. An input's written delay is the
+budget plus the mean, an output's the budget minus it. Timing at SS must use
+the ``slow`` files and timing at FF the ``fast`` files: setup at SS and hold at
+both corners then see the boundary that sign-off saw. Measured on the routed
+layouts of the release run at commit eeab5c9 (``make handoff``; each SDC's
+header repeats them):
 
 .. list-table::
    :header-rows: 1
 
    * - Level and clock
-     - Mean insertion delay at SS (``-max``)
-     - Mean insertion delay at FF (``-min``)
+     - Mean insertion delay at SS
+     - Mean insertion delay at FF
    * - ``fte_shard``, ``core_clk``
      - 211.4 ps
      - 129.9 ps
@@ -87,18 +89,15 @@ them):
      - 103.9 ps
      - 55.1 ps
 
-Setup at SS and hold at FF therefore see the boundary that sign-off saw. A
-hold check at SS with these files sees inputs earlier and outputs' hold
-requirements earlier than sign-off did, by the difference of the two means
-(81.5 ps in the shard, 190.3 ps for the top's ``core_clk``, 48.8 ps for
-``hclk``); a setup check at FF sees the reverse. ``set_driving_cell`` names
-the kit's SS library (``asap7sc7p5t_INVBUF_RVT_SS_nldm_211120``).
+``set_driving_cell`` names the kit's library of the file's corner
+(``asap7sc7p5t_INVBUF_RVT_SS_nldm_211120`` or its FF counterpart).
 
 ``make handoff`` fails when a view that it writes does not load. Each SDC, and
 each budget file, is read once with the netlist and Liberty views that it
 belongs to (the shard: its hand-off ``6_final.v`` with the kit's ASAP7 Liberty
-at SS and the SRAMs' Liberty; the top: its netlist with the shard's
-``fte_shard_slow.lib`` and the same kit libraries) in a session that takes only
+of the file's corner and the SRAMs' Liberty; the top: its netlist with the
+shard's ``fte_shard_slow.lib`` or ``fte_shard_fast.lib`` and the same kit
+libraries) in a session that takes only
 hand-off and kit paths (``flow/checks/handoff_views.tcl``, ``make
 check-handoff``). A ``source``, a variable or the sign-off helper in the file,
 any warning or error while it is read (an object not found, an unknown command
@@ -130,8 +129,9 @@ extracted". The top's LVS notes that same lack of a deck and "traced to their
 pins, and not checked inside: fte_shard", and the top's DRC, whose notes name
 no black box, ran its deck on sampled windows ("the deck ran on 185 of the
 die's 924 windows"; 38 of 190 in the shard). ``MANIFEST.txt`` quotes these
-reports in full where their inputs hold the hand-off's GDS. No check looked inside an SRAM, and the merged layouts must be checked
-against the wires that reach their pins.
+reports in full where their inputs hold the hand-off's GDS. No check looked
+inside an SRAM, and the merged layouts must be checked against the wires that
+reach their pins.
 
 Clocks and resets at the boundary
 ---------------------------------

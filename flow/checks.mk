@@ -119,32 +119,33 @@ check-targets:
 # hand-off views
 # Each hand-off SDC is read once with the netlist and Liberty views that it
 # belongs to, in a session that takes nothing from the project but the paths
-# below (flow/checks/handoff_views.tcl): the kit's Liberty at SS with the SRAMs',
-# and at the top the shard's hand-off view. A warning or error while reading,
+# below (flow/checks/handoff_views.tcl): the kit's Liberty at the SDC's corner
+# with the SRAMs', and at the top the shard's hand-off view of that corner. A warning or error while reading,
 # a file or variable from outside, an unconstrained endpoint or a session that
 # ends without its verdict fails the view; every view runs, and the target
 # fails after them if any failed.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CHECK_OUT ?= $(HANDOFF_DIR)/checks
-KIT_SS_LIBERTY = $(foreach vt,LVT RVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
-  INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-  SEQ_$(vt)_SS_nldm_220123.lib)) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
-# NAME:TOP:NETLIST:SDC:LIBERTY (in the hand-off folder; LIBERTY may be -)
-HANDOFF_CHECKS = fte_shard.func:fte_shard:fte_shard/6_final.v:fte_shard/fte_shard.func.sdc:- \
-  fte_shard.shift:fte_shard:fte_shard/6_final.v:fte_shard/fte_shard.shift.sdc:- \
-  fte_shard_budget.func:fte_shard:fte_shard/6_final.v:fte_shard/fte_shard_budget.func.sdc:- \
-  fte_shard_budget.shift:fte_shard:fte_shard/6_final.v:fte_shard/fte_shard_budget.shift.sdc:- \
-  fte_top.func:fte_top:fte_top/6_final.v:fte_top/fte_top.func.sdc:fte_shard/fte_shard_slow.lib \
-  fte_top.shift:fte_top:fte_top/6_final.v:fte_top/fte_top.shift.sdc:fte_shard/fte_shard_slow.lib
+kit_liberty = $(foreach vt,LVT RVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib)) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+KIT_SS_LIBERTY = $(call kit_liberty,SS)
+KIT_FF_LIBERTY = $(call kit_liberty,FF)
+# NAME:TOP:NETLIST:SDC:CORNER:LIBERTY (in the hand-off folder; LIBERTY may be -)
+HANDOFF_CHECKS = $(foreach mode,func shift,$(foreach corner,slow fast, \
+  fte_shard.$(mode).$(corner):fte_shard:fte_shard/6_final.v:fte_shard/fte_shard.$(mode).$(corner).sdc:$(corner):- \
+  fte_shard_budget.$(mode).$(corner):fte_shard:fte_shard/6_final.v:fte_shard/fte_shard_budget.$(mode).$(corner).sdc:$(corner):- \
+  fte_top.$(mode).$(corner):fte_top:fte_top/6_final.v:fte_top/fte_top.$(mode).$(corner).sdc:$(corner):fte_shard/fte_shard_$(corner).lib))
 
 .PHONY: check-handoff check-handoff-view
 
 check-handoff:
 	@status=0; for item in $(HANDOFF_CHECKS); do \
 	  set -- $$(echo $$item | tr : ' '); \
-	  extra=$$([ "$$5" = - ] || echo $(HANDOFF_DIR)/$$5); \
+	  extra=$$([ "$$6" = - ] || echo $(HANDOFF_DIR)/$$6); \
+	  kit=$$([ "$$5" = fast ] && echo "$(KIT_FF_LIBERTY)" || echo "$(KIT_SS_LIBERTY)"); \
 	  $(MAKE) --no-print-directory -f flow/checks.mk check-handoff-view VIEW_NAME=$$1 VIEW_TOP=$$2 \
-	    VIEW_NETLIST=$(HANDOFF_DIR)/$$3 VIEW_SDC=$(HANDOFF_DIR)/$$4 VIEW_LIBERTY="$(KIT_SS_LIBERTY) $$extra" \
+	    VIEW_NETLIST=$(HANDOFF_DIR)/$$3 VIEW_SDC=$(HANDOFF_DIR)/$$4 VIEW_LIBERTY="$$kit $$extra" \
 	    HANDOFF_CHECK_OUT=$(HANDOFF_CHECK_OUT) || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "check-handoff: FAIL, logs in $(HANDOFF_CHECK_OUT)"; exit 1; fi; \

@@ -1,16 +1,6 @@
-# One hand-off SDC read as chip integration reads it: with the netlist and
-# Liberty views that it belongs to, in a session that takes nothing from the
-# project. Every input comes from the environment:
-#   VIEW_NAME     label of the lines printed
-#   VIEW_TOP      the netlist's top module
-#   VIEW_NETLIST  the hand-off netlist
-#   VIEW_LIBERTY  Liberty files, separated by spaces (the kit's and the hand-off's)
-#   VIEW_SDC      the hand-off SDC
-#   VIEW_OUT      folder for the check_setup report
-# The view fails when the SDC uses a variable, a file or a helper from outside,
-# when reading it prints a warning or an error (an object not found, an unknown
-# command or library), or when check_setup finds an unconstrained endpoint, an
-# input without a delay, a register without a clock or a loop.
+# Every input comes from the environment (VIEW_NAME, VIEW_TOP, VIEW_NETLIST,
+# VIEW_LIBERTY, VIEW_SDC, VIEW_OUT), so the session reads nothing of the
+# project, as chip integration would load the view.
 
 set failures {}
 proc fail {text} {

@@ -25,6 +25,7 @@ DELAY = re.compile(r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)
 LOAD = re.compile(r"^set_load -pin_load (\S+) " + PORT + "$")
 DRIVE = re.compile(r"^set_driving_cell (.+) " + PORT + "$")
 LATENCY = re.compile(r"^# (\S+) mean insertion delay: (\S+) ps at SS, (\S+) ps at FF$")
+CORNER = re.compile(r"^# corner: (slow|fast)$")
 KEPT = ("create_clock ", "set_clock_uncertainty ", "set_propagated_clock ", "set_case_analysis ")
 
 
@@ -57,10 +58,13 @@ except OSError as error:
 
 kept = []
 latency = {}
+corner = None
 attributes = {}  # bus -> bit -> {attribute: value}
 unread = []
 for line in lines:
-    if match := LATENCY.match(line):
+    if match := CORNER.match(line):
+        corner = match.group(1)
+    elif match := LATENCY.match(line):
         latency[match.group(1)] = (float(match.group(2)), float(match.group(3)))
     elif line.startswith(KEPT):
         kept.append(line)
@@ -79,6 +83,8 @@ if not any(line.startswith("create_clock") for line in kept):
     fail(f"{args.sdc} defines no clock")
 if not attributes:
     fail(f"{args.sdc} holds no port delays")
+if corner is None:
+    fail(f"{args.sdc} names no corner")
 
 # one set of values a bus
 buses = {}
@@ -109,7 +115,7 @@ def delay_lines(names, kind, clock, side):
 def budget_words(kind, side, clock, value):
     """the delay against the clock at the shard's registers, as the constraints give it"""
     ss, ff = latency.get(clock, (0.0, 0.0))
-    mean = ss if side == "max" else ff
+    mean = ss if corner == "slow" else ff
     if kind == "input":
         return f"arrive at {'most' if side == 'max' else 'least'} {value - mean + 0.0:.1f} ps after"
     if side == "max":
@@ -118,11 +124,12 @@ def budget_words(kind, side, clock, value):
 
 
 clocks = sorted({key[1] for _, values in buses.values() for key in values if isinstance(key, tuple)})
-out = [f"# fte_shard boundary budget, {args.mode} mode, written by flow/handoff/budget.py from {args.sdc.split('/')[-1]}",
+tag = {"slow": "SS", "fast": "FF"}[corner]
+out = [f"# fte_shard boundary budget, {args.mode} mode, {tag} corner, written by flow/handoff/budget.py from {args.sdc.split('/')[-1]}",
        "# Port delays are given against the ideal clock edge at core_clk, with the clock propagated into",
        "# the shard. They hold the budgets of constraints/fte_shard.*.sdc, which are set against the",
-       "# clock's mean insertion delay at the shard's registers, with that delay added in: the mean at",
-       "# SS for -max delays and the mean at FF for -min delays."]
+       f"# clock's mean insertion delay at the shard's registers, with the mean at {tag} added in.",
+       f"# corner: {corner}"]
 for clock, (ss, ff) in sorted(latency.items()):
     out.append(f"# {clock} mean insertion delay: {ss:.1f} ps at SS, {ff:.1f} ps at FF")
 out += ["", "# clock and mode"] + kept

@@ -1,14 +1,15 @@
-# The hand-off SDC of one level and mode, as the timer writes it once the
-# project's constraints are read on the routed layout with its clock tree.
-# The clocks are then propagated, and every port delay that the constraints
-# give against a clock's mean arrival at the level's registers (the sign-off
-# helper's at_mean_arrival) is resolved to a number: a -max delay with the mean
-# insertion delay at the slow corner (SS), where setup is signed off, and a
-# -min delay with the one at the fast corner (FF), where hold is. The written
-# file then needs nothing of the project: no helper, no variables.
+# The timer writes the SDC once the project's constraints are read on the
+# routed layout with its clock tree. Port delays that the constraints give
+# against a clock's mean arrival at the level's registers are resolved to
+# numbers with the mean insertion delay at one corner, so each corner gets a
+# file of its own and hold at SS reads the same boundary as hold at FF.
 set block $::env(HANDOFF_BLOCK)
 set mode $::env(HANDOFF_MODE)
 set output $::env(HANDOFF_SDC)
+set corner $::env(HANDOFF_CORNER)
+if {$corner ni {slow fast}} {
+  error "HANDOFF_CORNER must be slow or fast, not $corner"
+}
 source flow/$block/setup.tcl
 
 read_db $build_dir/6_final.odb
@@ -72,8 +73,7 @@ proc resolve_delay {command args} {
   set latency [mean_latency [get_name [get_clocks $clock]]]
   set sign [dict get {set_input_delay 1 set_output_delay -1} $command]
   foreach side $sides {
-    set corner [dict get {max slow min fast} $side]
-    set resolved [expr {$delay + $sign * [dict get $latency $corner]}]
+    set resolved [expr {$delay + $sign * [dict get $latency $::corner]}]
     ::handoff_plain_$command {*}$words -$side [format %.1f $resolved] $objects
   }
 }
@@ -103,16 +103,24 @@ set channel [open $written]
 set text [read $channel]
 close $channel
 file delete $written
+
+# The session holds both corners, and the timer names the first library with
+# the driving cell, which is the SS one, so the FF file is given its own.
+if {$corner eq "fast"} {
+  regsub -all -line {^(set_driving_cell -library \S+)_SS_(nldm)} $text {\1_FF_\2} text
+}
 set channel [open $output w]
-puts $channel "# $block, $mode mode: constraints/$block.$mode.sdc as the timer wrote them from the routed layout"
-puts $channel "# with its clock tree, clocks propagated. Port delays that the constraints give against the"
-puts $channel "# clock's mean insertion delay at the level's registers are resolved to numbers: -max"
-puts $channel "# delays take the mean at SS, -min delays the mean at FF."
+set tag [dict get {slow SS fast FF} $corner]
+puts $channel "# $block, $mode mode, $tag corner: constraints/$block.$mode.sdc as the timer wrote them from the"
+puts $channel "# routed layout with its clock tree, clocks propagated. Port delays that the constraints give"
+puts $channel "# against the clock's mean insertion delay at the level's registers are resolved to numbers"
+puts $channel "# with the mean at $tag, for -max and -min delays alike. Use this file for timing at $tag."
+puts $channel "# corner: $corner"
 dict for {clock corners} $::handoff_latency {
   puts $channel [format "# %s mean insertion delay: %.1f ps at SS, %.1f ps at FF" $clock [dict get $corners slow] [dict get $corners fast]]
-  puts [format "write_sdc: %s %s %s mean insertion delay %.1f ps at SS, %.1f ps at FF" $block $mode $clock \
+  puts [format "write_sdc: %s %s %s %s mean insertion delay %.1f ps at SS, %.1f ps at FF" $block $mode $corner $clock \
     [dict get $corners slow] [dict get $corners fast]]
 }
 puts -nonewline $channel $text
 close $channel
-puts "write_sdc: $block $mode written to $output"
+puts "write_sdc: $block $mode $corner written to $output"
