@@ -236,5 +236,6 @@ Open items
 ----------
 
 The signed-off build uses a shard outline of 91.1 x 182.2 um and a die of
-212.22 x 416.61 um, at 54.2% shard utilization. Every level and the ECO build give SIGNOFF PASS.
-``signoff/pending`` is empty.
+212.22 x 416.61 um, at 54.2% shard utilization. Every level and the ECO build
+give SIGNOFF PASS in release 1.0 (commit 6029097), and ``signoff/pending`` is
+empty. The hand-off has no standalone SDC of the shard after the late change.

@@ -168,6 +168,16 @@ the level without fill, in um2; utilization counts macros and taps too.
      - 0
      - die 16,598 um2; 37 cells changed of at most 460; DEF and netlists byte-identical to the run at 9869a2a
      - Late change as an ECO
+   * - release 1.0: ``make signoff`` and ``make handoff`` in a fresh clone of commit 6029097 with an empty build folder (3,191 s and 45 s at 8 threads); bench with the SRAM-model checks, hand-off SDC by mode and corner
+     - shard, ECO shard, top, top around the ECO shard
+     - sign-off, SIGNOFF PASS at every level; own checks and hand-off load check all pass
+     - +101.9 shard, +101.5 ECO, +39.4 top; +38.7 flat at SS
+     - 0
+     - +8.5 shard, +8.3 ECO, +10.9 top; +9.6 flat at FF
+     - 0
+     - 0
+     - mutants 30 of 30 and 19 of 20 at both levels; DEF and netlists byte-identical to the run at eeab5c9
+     - Late change as an ECO
    * - DRC on other draws of windows, seeds 2 to 5 (shard) and 2, 3 (top), on the release run's layouts
      - shard, top
      - sign-off ``drc`` check alone
@@ -182,9 +192,10 @@ the level without fill, in um2; utilization counts macros and taps too.
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 layouts of commit 8a1817d (runs of their own with ``--record``, because a
 release run only compares), and ``cells_changed`` recorded on the build of
-commit 9869a2a, whose layouts are byte-identical to the release run's. The
-``signoff_*.txt`` files hold the verdict lines of the release run at commit
-eeab5c9 with the ``goals`` and ``size`` items from its reports, and
-``own_checks.txt`` the lines of its own checks. The pictures are of the placed
+commit 9869a2a, whose layouts are byte-identical to the release's. The
+``signoff_*.txt`` files hold the verdict lines of release 1.0 (commit 6029097)
+with the ``goals``, ``size`` and ``mutants`` items from its reports,
+``own_checks.txt`` the lines of its own checks and hand-off check, and
+``handoff_manifest.txt`` its hand-off listing. The pictures are of the placed
 and routed shard and top of that run, drawn by the flow's picture scripts and
 scaled to 320 pixels wide.

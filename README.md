@@ -11,12 +11,28 @@ partition placed four times (the west pair mirrored) on a central spine.
 
 <img src="runs/fte_top_final.png" width="160" alt="fte_top, routed: four shard placements on the spine">
 
-The routed top, from the release run at commit eeab5c9.
+The routed top, from release 1.0 (commit 6029097).
+
+## Release
+
+| Release | Commit | Signed off at |
+|---|---|---|
+| 1.0 | 6029097 | SIGNOFF PASS under the release bars for `fte_shard`, `fte_shard_eco`, `fte_top` and `fte_top_eco`, every own check passing, hand-off written and loaded; `signoff/pending` empty |
+
+Release 1.0 was built by `make signoff` and then `make handoff` in a fresh
+clone of commit 6029097 with an empty build folder, in 3,191 s and 45 s of wall
+time, with synthesis, place and route and sign-off at 8 threads, the ECO at 4
+and the own checks at 4 (verdict lines in `runs/signoff_*.txt`, own-check and
+hand-off lines in `runs/own_checks.txt`, the hand-off listing in
+`runs/handoff_manifest.txt`). Its layouts and netlists are byte-identical to
+those of the run at commit eeab5c9. Closed: every target below, the late
+change, the hand-off views and their load check. Open: the weaknesses listed
+below; no sign-off item is pending.
 
 ## Targets and results
 
-Figures come from the release run, `make signoff` at commit eeab5c9 from an
-empty build folder (whole sign-off runs of every configuration under the
+Figures come from release 1.0, `make signoff` in a fresh clone of commit
+6029097 with an empty build folder (whole sign-off runs of every configuration under the
 release bars, and the own checks), and from the run records under `runs/`,
 except where a row names another run. Paths through the SRAM macros rest on their
 typical-only Liberty views and are estimates.
@@ -38,22 +54,20 @@ typical-only Liberty views and are estimates.
 | DRC and LVS | no class beyond a stock block's | clean (sampled windows) | sign-off, both levels |
 | Flat timing across both levels | no negative slack | func setup +38.7 ps at SS and +257.0 ps at FF, hold +26.0 ps at SS and +9.6 ps at FF; shift met | own check, `make check-flat-timing` |
 
-Status at this commit: the design is signed off at commit eeab5c9; the
-commits after it change only records under `runs/` and documents. The release run,
-`make signoff` at commit eeab5c9 from an empty build folder, gave SIGNOFF PASS
-under the release bars for `fte_shard`, `fte_top`, the ECO shard
-`fte_shard_eco` and the top around it `fte_top_eco`, with the shard's limits
-as corrected at RTL freeze (24,000 cells, die area 16,590 to 16,610 um2) and
-the late change held to one bound on the instances it touches; both ECO
-configurations ran with their `[frozen]` tables (verdict, `goals` and size
-lines in `runs/signoff_*.txt`), and every own check passed
-(`runs/own_checks.txt`): flat timing before and after the ECO, the scan shift
+Status at this commit: the design is signed off at release 1.0, commit
+6029097; the commits after it change only records under `runs/` and
+documents. Release 1.0 gave SIGNOFF PASS under the release bars for
+`fte_shard`, `fte_top`, the ECO shard `fte_shard_eco` and the top around it
+`fte_top_eco`, with the shard's limits as corrected at RTL freeze (24,000
+cells, die area 16,590 to 16,610 um2) and the late change held to one bound on
+the instances it touches; both ECO configurations ran with their `[frozen]`
+tables. The mutant check caught 30 of 30 and 19 of 20 at both levels. Every
+own check passed: flat timing before and after the ECO, the scan shift
 simulation of all 24 chains, the four-state simulation, the targets check, the
-floorplan and scan check on the routed shard and the derivation of the late
-change's bound. Its layouts and netlists are byte-identical to those of the
-release run at commit 9869a2a. The shard outline is 91.1 x 182.2 um and the
-die 212.22 x 416.61 um. The RTL is frozen at commit 3c95ab5, and the late
-change enters only as the ECO patch. `signoff/pending` is empty.
+floorplan and scan check on the routed shard, the derivation of the late
+change's bound and the load check of the twelve hand-off SDC files. The shard
+outline is 91.1 x 182.2 um and the die 212.22 x 416.61 um. The RTL is frozen
+at commit 3c95ab5, and the late change enters only as the ECO patch. `signoff/pending` is empty.
 
 Cell counts: the first estimates were 24,000 cells a shard and 16,000 at the
 top. The first synthesis at the largest stash depth gave 12,077 cells a shard,
@@ -69,14 +83,18 @@ design holds 63,701 cells at all levels, against the first estimate of about
 
 ## Known weaknesses
 
-- Six mutants survive the bench, each listed with its reason in
-  `tb/README.rst`: four judged unobservable at the ports, one that only
-  delays lane 0 by a cycle, and one (an extra metadata write of the word just
-  read) that no probe has shown. The bars of the sign-off command are met at
-  both levels.
-- The bench's `counters` run takes about 19 s alone (2^20 lookups for bit 20
-  of a counter), so the eleven runs take about 23 s together, and up to 32 s
-  on a busy machine, against the 40 s allowed.
+- Two mutants survive the bench, each listed with its reason in
+  `tb/README.rst`: the READ kind's valid term in the compare stage and the
+  counter reader's unit register, both judged unobservable at the ports and
+  at the SRAM models. The sign-off command's bars are met at both levels.
+- Three of the bench's checks look into the metadata SRAM model (writes
+  counted and logged, a read made to disagree with its index), so they rest
+  on the model's pins behaving as the kit's SRAM does. While the index-fault
+  read is made, every assertion is held off (`$assertoff`), because the RTL's
+  own assertion on the split record fires on exactly that read.
+- The bench's `counters` run takes about 15 s alone (2^20 lookups for bit 20
+  of a counter), so the eleven runs take about 18 s together against the 40 s
+  allowed.
 - DRC is judged on sampled windows (38 of 190 in the shard, 185 of 924 in the
   top), as the sign-off command samples dies of this size. Four more draws on
   the shard and two on the top passed too (run record: DRC on further
@@ -89,6 +107,12 @@ design holds 63,701 cells at all levels, against the first estimate of about
   not searched for crossings.
 - The func-mode budgets of the scan ports and of `core_rst_n` (100 ps) are the
   project's choice, because the specification gives them only in shift mode.
+- The hand-off has no standalone SDC of the shard after the late change
+  (`fte_shard_eco`). Its ports and constraints are those of the frozen shard,
+  but its mean clock insertion delay was not measured for the hand-off.
+- The hand-off SDC files are written in a session that holds both corners;
+  the driving cell's library is renamed to the FF one in the `fast` files,
+  and the check loads each file with its own corner's Liberty.
 - The Murphi models leave out the spine, response back-pressure, ages,
   counters, FULL, resets and levels above 2 (`model/murphi/README.rst`).
 
@@ -98,8 +122,8 @@ The test command is `.ci/run`, which installs what it needs and calls
 `make ci`: the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the shard flow through placement with its floorplan and
 scan checks and the equivalence proof, the own checks' bad inputs, and the
-early sign-off of both levels. From a fresh clone of commit eeab5c9 with an empty
-`HOME` it took 8 minutes with six jobs, beside the release run. `make signoff` rebuilds every level
+early sign-off of both levels. From a fresh clone of commit 6029097 with an empty
+`HOME` it took 9 minutes with six jobs, beside the release run. `make signoff` rebuilds every level
 from a clean checkout to GDS, the late-change ECO included, runs the sign-off
 command with its release bars (no item may be open) and then the project's own
 checks (`make own-checks`, and flat timing again after the ECO). The sign-off
