@@ -4,6 +4,7 @@ cell from the standard-cell and block GDS files."""
 import argparse
 import fnmatch
 import os
+import struct
 import sys
 
 import klayout.db as db
@@ -63,7 +64,41 @@ def main():
         sys.exit(f"gds_merge: {len(missing)} cells without layout: {' '.join(sorted(missing)[:20])}")
 
     layout.write(args.output)
-    print(f"gds_merge: wrote {args.output}, top cell {args.top}")
+    stamped = set_time_stamps(args.output, FIXED_TIME)
+    print(f"gds_merge: wrote {args.output}, top cell {args.top}, {stamped} time stamps set to "
+          + "{:04d}-{:02d}-{:02d} {:02d}:{:02d}:{:02d}".format(*FIXED_TIME))
+
+
+# Every BGNLIB and BGNSTR record carries two dates (modified, accessed), which
+# the writer takes from the clock. They are set to one fixed time, so that a
+# rebuild gives the same bytes and a hash identifies a layout.
+FIXED_TIME = (2000, 1, 1, 0, 0, 0)
+DATED_RECORDS = (0x0102, 0x0502)
+
+
+def set_time_stamps(path, fixed):
+    with open(path, "rb") as handle:
+        data = bytearray(handle.read())
+    stamp = struct.pack(">12h", *fixed, *fixed)
+    offset = 0
+    count = 0
+    while offset + 4 <= len(data):
+        length, record = struct.unpack_from(">HH", data, offset)
+        if length < 4:
+            break
+        if record in DATED_RECORDS:
+            if length != 28:
+                sys.exit(f"gds_merge: dated record of {length} bytes at {offset} in {path}")
+            data[offset + 4:offset + 28] = stamp
+            count += 1
+        if record == 0x0400:
+            break
+        offset += length
+    if count == 0:
+        sys.exit(f"gds_merge: no dated records in {path}")
+    with open(path, "wb") as handle:
+        handle.write(data)
+    return count
 
 
 if __name__ == "__main__":
