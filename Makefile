@@ -6,6 +6,7 @@ PYTHON ?= python3
 -include flow/top.mk
 -include flow/checks.mk
 -include eco/eco.mk
+-include flow/grade.mk
 
 .PHONY: help cases model-selftest model lock ci signoff handoff
 
