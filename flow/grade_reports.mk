@@ -1,0 +1,65 @@
+# Reports for the 1.2 GHz grade (the Jerboa-FTE plan, Speed grade at 1.2 GHz),
+# each written into GRADE_REPORTS, 4 threads a session.
+#
+# make grade-crossings     spine crossings of a built top, in the frames of the
+#                          ideal edge and of the shard's mean clock arrival, and
+#                          the grade's split of the crossing (flow/grade/crossings.tcl,
+#                          flow/grade/crossing_split.py)
+# make grade-macro-paths   paths through the SRAM macros of a routed shard under
+#                          a macro derate, setup at SS and hold at FF
+#                          (flow/grade/macro_paths.tcl)
+#
+# Another build is read with GRADE_CROSSINGS_BUILD or GRADE_MACRO_BUILD; a
+# build that must stay as it is needs GRADE_REPORTS outside it.
+
+ifndef PNR
+-include tools/tools.mk
+endif
+ifndef CHECK_PNR_RUN
+-include tools/checks.mk
+endif
+
+BUILD ?= build
+GRADE_REPORTS ?= $(BUILD)/grade_reports
+GRADE_REPORT_THREADS = 4
+
+# crossings: a build folder holding fte_top, fte_shard and their sign-off runs
+GRADE_CROSSINGS_BUILD ?= $(BUILD)
+GRADE_CROSSINGS_SDC ?= constraints/fte_top.func.sdc
+GRADE_CROSSINGS_RUN ?= flat session of $(GRADE_CROSSINGS_BUILD)
+GRADE_PERIOD ?= 833
+
+# macro paths: a routed shard with its SDC; an empty derate keeps the SDC's own
+GRADE_MACRO_BUILD ?= $(BUILD)/fte_shard_1g2
+GRADE_MACRO_SDC ?= constraints/fte_shard_1g2.func.sdc
+GRADE_MACRO_LATE ?=
+GRADE_MACRO_EARLY ?=
+GRADE_MACRO_LABEL ?= $(notdir $(GRADE_MACRO_BUILD))
+
+.PHONY: grade-crossings grade-macro-paths
+
+grade-crossings grade-macro-paths: private CHECK_THREADS = $(GRADE_REPORT_THREADS)
+
+grade-crossings:
+	@mkdir -p $(GRADE_REPORTS)
+	@for frame in edge mean; do \
+	  log=$(GRADE_REPORTS)/crossings.$$frame.log; \
+	  CROSSING_BUILD=$(GRADE_CROSSINGS_BUILD) CROSSING_FRAME=$$frame CROSSING_OUT=$(GRADE_REPORTS) \
+	  CROSSING_SDC=$(GRADE_CROSSINGS_SDC) $(CHECK_PNR_RUN) -log $$log flow/grade/crossings.tcl > /dev/null 2>&1 \
+	    || { grep -E "^crossings:|^Error" $$log; echo "grade-crossings: FAIL $$frame, log $$log"; exit 1; }; \
+	  grep "^crossings:" $$log; \
+	done
+	$(PYTHON) flow/grade/crossing_split.py --edge $(GRADE_REPORTS)/crossings.edge.tsv \
+	  --mean $(GRADE_REPORTS)/crossings.mean.tsv --period $(GRADE_PERIOD) --run "$(GRADE_CROSSINGS_RUN)" \
+	  --output $(GRADE_REPORTS)/grade_crossings.txt
+
+grade-macro-paths:
+	@mkdir -p $(GRADE_REPORTS)
+	@for corner in slow fast; do \
+	  log=$(GRADE_REPORTS)/macro_paths.$(GRADE_MACRO_LABEL).$$corner.log; \
+	  MACRO_BUILD=$(GRADE_MACRO_BUILD) MACRO_SDC=$(GRADE_MACRO_SDC) MACRO_CORNER=$$corner \
+	  MACRO_LATE=$(GRADE_MACRO_LATE) MACRO_EARLY=$(GRADE_MACRO_EARLY) MACRO_LABEL=$(GRADE_MACRO_LABEL) \
+	  MACRO_OUT=$(GRADE_REPORTS) $(CHECK_PNR_RUN) -log $$log flow/grade/macro_paths.tcl > /dev/null 2>&1 \
+	    || { grep -E "^macro_paths:|^Error" $$log; echo "grade-macro-paths: FAIL $$corner, log $$log"; exit 1; }; \
+	  grep -E "^macro_paths:|^  " $$log; \
+	done
