@@ -37,14 +37,15 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Every boundary signal is registered on both sides, so a crossing is one spine
-# register, the wire through the spine and channel, and one shard register:
-# the period less the setup uncertainty, 806 ps. The grade splits it again
-# from the crossings that flat timing measured in release 1.0 (the plan,
-# Speed grade at 1.2 GHz): inputs arrive input_arrival into the cycle, and
-# outputs are needed output_required before the edge.
+# register, the wire through the spine and channel, and one shard register,
+# in the period less the setup uncertainty (806 ps). Release 1.0's flat timing
+# measured, against the shard's mean clock arrival, at most 507 ps of spine
+# and 193 ps of shard on inputs, and 499 ps of spine and 277 ps of shard on
+# outputs (run record: Spine crossings for the 1.2 GHz grade). What is left at
+# 806 ps goes half to each side.
 set crossing [expr {$core_period - 27}]
-set input_arrival 376
-set output_required 417
+set input_arrival [expr {round(507.1 + ($crossing - 507.1 - 193.0) / 2)}]
+set output_required [expr {round(498.6 + ($crossing - 498.6 - 277.2) / 2)}]
 
 # request
 set request_in [get_ports -filter "direction == input" req_*]
