@@ -63,3 +63,32 @@ grade-macro-paths:
 	    || { grep -E "^macro_paths:|^Error" $$log; echo "grade-macro-paths: FAIL $$corner, log $$log"; exit 1; }; \
 	  grep -E "^macro_paths:|^  " $$log; \
 	done
+
+# path classes of a top stage: release 1.0's top under the grade's constraints
+# (GRADE_PATH_LEVEL=fte_top), or the grade's own top
+GRADE_PATH_LEVEL ?= fte_top_1g2
+GRADE_PATH_STAGES ?= 3_place 6_final
+grade_path_setup = $(if $(filter fte_top_1g2,$(1)),flow/fte_top_1g2/setup.tcl,flow/fte_top/setup.tcl)
+grade_path_views = $(if $(filter fte_top_1g2,$(1)),$(BUILD)/fte_shard_1g2,$(BUILD)/fte_shard)
+
+.PHONY: grade-path-classes
+grade-path-classes: private CHECK_THREADS = $(GRADE_REPORT_THREADS)
+grade-path-classes:
+	@mkdir -p $(GRADE_REPORTS)
+	@for stage in $(GRADE_PATH_STAGES); do \
+	  log=$(GRADE_REPORTS)/path_classes.$(GRADE_PATH_LEVEL).$$stage.log; \
+	  PATH_SETUP=$(call grade_path_setup,$(GRADE_PATH_LEVEL)) PATH_SDC=constraints/fte_top_1g2.func.sdc \
+	  BUILD_DIR=$(BUILD)/$(GRADE_PATH_LEVEL) PATH_STAGE=$$stage SHARD_VIEWS=$(call grade_path_views,$(GRADE_PATH_LEVEL)) \
+	  $(CHECK_PNR_RUN) -log $$log flow/grade/path_classes.tcl > /dev/null 2>&1 \
+	    || { grep -E "^path_classes:|^Error" $$log; echo "grade-path-classes: FAIL $$stage, log $$log"; exit 1; }; \
+	  echo "$(GRADE_PATH_LEVEL) $$stage at 833 ps:"; grep "^path_classes:" $$log; \
+	done
+
+# release 1.0's shard under the grade's macro derate, an estimate, beside the grade's own
+grade_derate = $(shell sed -n 's/^set_timing_derate -$(1) \([0-9.]*\) -cell_delay \[get_lib_cells \*\/fakeram\*\]$$/\1/p' constraints/fte_shard_1g2.func.sdc)
+
+.PHONY: grade-macro-estimate
+grade-macro-estimate:
+	$(MAKE) --no-print-directory grade-macro-paths GRADE_MACRO_BUILD=$(BUILD)/fte_shard GRADE_MACRO_SDC=constraints/fte_shard.func.sdc \
+	  GRADE_MACRO_LATE=$(call grade_derate,late) GRADE_MACRO_EARLY=$(call grade_derate,early) GRADE_MACRO_LABEL=release_1.0
+	$(MAKE) --no-print-directory grade-macro-paths

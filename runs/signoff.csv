@@ -14,6 +14,21 @@ fte_shard,setup_slack_ns,0.101881
 fte_shard,synth_cells,12077
 fte_shard,timed_endpoints,17536
 fte_shard,wire_length_um,153651
+fte_shard_1g2,bench_cycles,7321
+fte_shard_1g2,bench_lookup_latency_cycles,11
+fte_shard_1g2,bench_ops_per_cycle,1.653
+fte_shard_1g2,cell_area_um2,2600.08
+fte_shard_1g2,core_area_um2,15992.8
+fte_shard_1g2,die_area_um2,16598.4
+fte_shard_1g2,excepted_endpoints,0
+fte_shard_1g2,exceptions,4
+fte_shard_1g2,hold_slack_ns,0.009044
+fte_shard_1g2,period_ns,0.833
+fte_shard_1g2,power_mw,41.3709
+fte_shard_1g2,setup_slack_ns,0.035705
+fte_shard_1g2,synth_cells,12092
+fte_shard_1g2,timed_endpoints,17536
+fte_shard_1g2,wire_length_um,153670
 fte_shard_eco,bench_cycles,7081
 fte_shard_eco,bench_lookup_latency_cycles,11
 fte_shard_eco,bench_ops_per_cycle,1.653
@@ -46,6 +61,22 @@ fte_top,setup_slack_ns,0.03939
 fte_top,synth_cells,15418
 fte_top,timed_endpoints,26770
 fte_top,wire_length_um,279366
+fte_top_1g2,bench_cycles,7321
+fte_top_1g2,bench_lookup_latency_cycles,11
+fte_top_1g2,bench_ops_per_cycle,1.653
+fte_top_1g2,cell_area_um2,3687.09
+fte_top_1g2,core_area_um2,87059.4
+fte_top_1g2,die_area_um2,88413
+fte_top_1g2,excepted_endpoints,236
+fte_top_1g2,exceptions,20
+fte_top_1g2,hold_slack_ns,0.009439
+fte_top_1g2,max_delays_ns,12.833
+fte_top_1g2,period_ns,0.833
+fte_top_1g2,power_mw,173.187
+fte_top_1g2,setup_slack_ns,0.032621
+fte_top_1g2,synth_cells,15565
+fte_top_1g2,timed_endpoints,26770
+fte_top_1g2,wire_length_um,275814
 fte_top_eco,bench_cycles,7081
 fte_top_eco,bench_lookup_latency_cycles,11
 fte_top_eco,bench_ops_per_cycle,1.653
