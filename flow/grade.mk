@@ -48,7 +48,7 @@ $(GRADE_SHARD_VIEWS) &: $(GRADE_SHARD_BUILD)/views.sha
 	done
 
 .PHONY: fte_shard_1g2-synth fte_shard_1g2-floorplan fte_shard_1g2-place fte_shard_1g2-cts fte_shard_1g2-route \
-  fte_shard_1g2-final fte_shard_1g2-abstract grade-derate
+  fte_shard_1g2-final fte_shard_1g2-abstract
 fte_shard_1g2-synth: $(GRADE_SHARD_BUILD)/1_synth.v
 fte_shard_1g2-floorplan: $(GRADE_SHARD_BUILD)/2_3_scan.odb
 fte_shard_1g2-place: $(GRADE_SHARD_BUILD)/3_place.odb

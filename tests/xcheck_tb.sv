@@ -2,7 +2,12 @@
 
 module xcheck_tb;
 
+  // a speed grade gives its core_clk period in ns
+`ifdef CORE_PERIOD_NS
+  localparam real CORE_PERIOD = `CORE_PERIOD_NS;
+`else
   localparam real CORE_PERIOD = 0.909;
+`endif
   localparam real HCLK_PERIOD = 2.0;
   localparam int RESET_CYCLES = 24;
   // checks begin once both minimum reset lengths (8 core_clk, 4 hclk cycles) have passed

@@ -65,10 +65,12 @@ if {[llength $failures]} {
 # one corner a session
 # Several corners in one session mix the clock latencies that the
 # constraints take from the mean arrival, so each corner runs alone.
-read_lefs
-set tag [dict get {slow SS fast FF} $corner]
+# SLVT views too, for the speed grade's netlists
 set platform $::env(PLATFORM_DIR)
-foreach vt {LVT RVT} {
+read_lefs
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+set tag [dict get {slow SS fast FF} $corner]
+foreach vt {LVT RVT SLVT} {
   foreach name [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
                   OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
                   SEQ_${vt}_${tag}_nldm_220123.lib] {
@@ -105,7 +107,9 @@ foreach shard $shards {
   }
 }
 
-set sdc_file constraints/fte_top.$mode.sdc
+# a speed grade names the top level of its own constraints
+set sdc_level [expr {[info exists ::env(FLAT_SDC_LEVEL)] ? $::env(FLAT_SDC_LEVEL) : "fte_top"}]
+set sdc_file constraints/$sdc_level.$mode.sdc
 if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
   set sdc_file $::env(FLAT_SDC)
 }
