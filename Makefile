@@ -7,12 +7,15 @@ PYTHON ?= python3
 -include flow/checks.mk
 -include eco/eco.mk
 -include flow/grade.mk
+-include flow/grade_checks.mk
+-include flow/grade_reports.mk
+-include flow/release.mk
 
 .PHONY: help cases model-selftest model lock ci signoff handoff
 
 help:
 	@echo "make ci         checks that run on every landing"
-	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
+	@echo "make signoff    every level of both grades from a clean checkout to GDS, then sign-off"
 	@echo "make model      Murphi models of the shard pipeline and mover"
 	@echo "make cases      regenerate tests/cases from the reference model"
 
@@ -43,6 +46,9 @@ ci: model-selftest
 	signoff run signoff/fte_shard.toml --early build/fte_shard/3_place.def --out $(CI_OUT)/fte_shard.early -j $(CI_JOBS)
 	$(MAKE) fte_top-synth
 	signoff run signoff/fte_top.toml --early build/fte_top/1_synth.v --out $(CI_OUT)/fte_top.early -j $(CI_JOBS)
+	$(MAKE) eco-rtl fte_shard_1g2-place
+	signoff run signoff/fte_shard_1g2.toml --only lock,bench --out $(CI_OUT)/fte_shard_1g2 -j $(CI_JOBS)
+	signoff run signoff/fte_shard_1g2.toml --early build/fte_shard_1g2/3_place.def --out $(CI_OUT)/fte_shard_1g2.early -j $(CI_JOBS)
 
 # every level from a clean checkout to GDS, then sign-off and the own checks;
 # a failing step is reported and the rest still runs
@@ -59,9 +65,16 @@ signoff:
 	signoff run signoff/fte_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) eco-top || status=1; \
 	signoff run signoff/fte_top_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) fte_shard_1g2-final fte_shard_1g2-abstract || status=1; \
+	signoff run signoff/fte_shard_1g2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) fte_top_1g2-final fte_top_1g2-gds fte_top_1g2-grid || status=1; \
+	signoff run signoff/fte_top_1g2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	FLAT_TOP_BLOCK=fte_top_eco FLAT_SHARD_BLOCK=fte_shard_eco \
 	  $(MAKE) check-flat-timing FLAT_OUT=build/checks/flat_timing_eco || status=1; \
+	$(MAKE) grade-own-checks || status=1; \
+	$(MAKE) grade-macro-estimate grade-path-classes || status=1; \
+	$(MAKE) grade-path-classes GRADE_PATH_LEVEL=fte_top || status=1; \
 	exit $$status
 
 # hand-off views of both levels, frozen and after the ECO
