@@ -141,5 +141,6 @@ handoff: $(HANDOFF)/fte_top/fte_top.lef
 	$(MAKE) handoff-sdc
 	$(MAKE) check-handoff HANDOFF_DIR=$(HANDOFF)
 	$(PYTHON_EXE) flow/handoff/manifest.py --handoff $(HANDOFF) --output $(HANDOFF)/MANIFEST.txt \
-	  --report fte_shard=build/signoff/fte_shard/report.json --report fte_top=build/signoff/fte_top/report.json
+	  --report fte_shard=build/signoff/fte_shard/report.json --report fte_top=build/signoff/fte_top/report.json \
+	  --report fte_shard_1g2=build/signoff/fte_shard_1g2/report.json --report fte_top_1g2=build/signoff/fte_top_1g2/report.json
 	@ls -R $(HANDOFF)

@@ -126,24 +126,39 @@ check-targets:
 # fails after them if any failed.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CHECK_OUT ?= $(HANDOFF_DIR)/checks
-kit_liberty = $(foreach vt,LVT RVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+# kit_liberty CORNER, THRESHOLD VOLTAGES
+kit_liberty = $(foreach vt,$(2),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
   INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   SEQ_$(vt)_$(1)_nldm_220123.lib)) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
-KIT_SS_LIBERTY = $(call kit_liberty,SS)
-KIT_FF_LIBERTY = $(call kit_liberty,FF)
-# NAME:TOP:NETLIST:SDC:CORNER:LIBERTY (in the hand-off folder; LIBERTY may be -)
-HANDOFF_CHECKS = $(foreach mode,func shift,$(foreach corner,slow fast, \
-  fte_shard.$(mode).$(corner):fte_shard:fte_shard/6_final.v:fte_shard/fte_shard.$(mode).$(corner).sdc:$(corner):- \
-  fte_shard_budget.$(mode).$(corner):fte_shard:fte_shard/6_final.v:fte_shard/fte_shard_budget.$(mode).$(corner).sdc:$(corner):- \
-  fte_top.$(mode).$(corner):fte_top:fte_top/6_final.v:fte_top/fte_top.$(mode).$(corner).sdc:$(corner):fte_shard/fte_shard_$(corner).lib))
+KIT_SS_LIBERTY = $(call kit_liberty,SS,LVT RVT)
+KIT_FF_LIBERTY = $(call kit_liberty,FF,LVT RVT)
+# the 1.2 GHz grade's shard holds SLVT cells too
+KIT_SS_SLVT_LIBERTY = $(call kit_liberty,SS,LVT RVT SLVT)
+KIT_FF_SLVT_LIBERTY = $(call kit_liberty,FF,LVT RVT SLVT)
+
+# NAME:TOP:NETLIST:SDC:CORNER:CELLS:LIBERTY (in the hand-off folder; CELLS is
+# LVT.RVT or LVT.RVT.SLVT; LIBERTY may be -)
+# shard_checks LEVEL, CELLS and top_checks LEVEL, SHARD LEVEL, CELLS
+shard_checks = $(foreach mode,func shift,$(foreach corner,slow fast, \
+  $(1).$(mode).$(corner):fte_shard:$(1)/6_final.v:$(1)/$(1).$(mode).$(corner).sdc:$(corner):$(2):- \
+  $(1)_budget.$(mode).$(corner):fte_shard:$(1)/6_final.v:$(1)/$(1)_budget.$(mode).$(corner).sdc:$(corner):$(2):-))
+top_checks = $(foreach mode,func shift,$(foreach corner,slow fast, \
+  $(1).$(mode).$(corner):fte_top:$(1)/6_final.v:$(1)/$(1).$(mode).$(corner).sdc:$(corner):$(3):$(2)/fte_shard_$(corner).lib))
+HANDOFF_CHECKS = $(call shard_checks,fte_shard,LVT.RVT) $(call top_checks,fte_top,fte_shard,LVT.RVT) \
+  $(call shard_checks,fte_shard_eco,LVT.RVT) \
+  $(call shard_checks,fte_shard_1g2,LVT.RVT.SLVT) $(call top_checks,fte_top_1g2,fte_shard_1g2,LVT.RVT.SLVT)
 
 .PHONY: check-handoff check-handoff-view
 
 check-handoff:
 	@status=0; for item in $(HANDOFF_CHECKS); do \
 	  set -- $$(echo $$item | tr : ' '); \
-	  extra=$$([ "$$6" = - ] || echo $(HANDOFF_DIR)/$$6); \
-	  kit=$$([ "$$5" = fast ] && echo "$(KIT_FF_LIBERTY)" || echo "$(KIT_SS_LIBERTY)"); \
+	  extra=$$([ "$$7" = - ] || echo $(HANDOFF_DIR)/$$7); \
+	  case $$5:$$6 in \
+	    slow:LVT.RVT) kit="$(KIT_SS_LIBERTY)";; fast:LVT.RVT) kit="$(KIT_FF_LIBERTY)";; \
+	    slow:LVT.RVT.SLVT) kit="$(KIT_SS_SLVT_LIBERTY)";; fast:LVT.RVT.SLVT) kit="$(KIT_FF_SLVT_LIBERTY)";; \
+	    *) echo "handoff_views: FAIL $$1: no kit Liberty for corner $$5 and cells $$6"; status=1; continue;; \
+	  esac; \
 	  $(MAKE) --no-print-directory -f flow/checks.mk check-handoff-view VIEW_NAME=$$1 VIEW_TOP=$$2 \
 	    VIEW_NETLIST=$(HANDOFF_DIR)/$$3 VIEW_SDC=$(HANDOFF_DIR)/$$4 VIEW_LIBERTY="$$kit $$extra" \
 	    HANDOFF_CHECK_OUT=$(HANDOFF_CHECK_OUT) || status=1; \
@@ -202,3 +217,10 @@ test-own-checks:
 	  VIEW_NETLIST=$(CASES)/handoff_bad.v VIEW_SDC=$(CASES)/handoff_bad.sdc VIEW_LIBERTY="$(KIT_SS_LIBERTY)" \
 	  HANDOFF_CHECK_OUT=$(CASES_OUT)/handoff > $(CASES_OUT)/handoff.log 2>&1 || status=$$?; \
 	  $(call expect_check_failure,$(CASES_OUT)/handoff.log,FAIL.handoff_bad not.found the.SDC.defines.no.clock)
+	@status=0; $(PYTHON) $(CASES)/release_gds.py --output $(CASES_OUT)/release > /dev/null && \
+	  $(PYTHON) flow/compare_release.py --reference $(CASES_OUT)/release/reference --build $(CASES_OUT)/release/build \
+	  --levels fte_shard > $(CASES_OUT)/release.log 2>&1 || status=$$?; \
+	  $(call expect_check_failure,$(CASES_OUT)/release.log,differs.at.record.14 XY.of.44.bytes compare_release:.FAIL)
+	@status=0; $(PYTHON) flow/grade/macro_derate.py --platform $(PLATFORM_DIR) --check $(CASES)/macro_derate_release.sdc \
+	  > $(CASES_OUT)/macro_derate.log 2>&1 || status=$$?; \
+	  $(call expect_check_failure,$(CASES_OUT)/macro_derate.log,not.derived.from.the.kit derived.derate.missing)

@@ -145,3 +145,99 @@ $(foreach block,$(FLOW_BLOCKS),$(eval $(call block_checks,$(block))))
 
 .PHONY: FORCE
 FORCE:
+
+# hand-off views of the ECO shard and of the 1.2 GHz grade
+# These join the hand-off through the handoff and handoff-sdc targets, and the
+# paths are spelled out because the rules of those builds are read later.
+HANDOFF ?= build/handoff
+HANDOFF_MODE_CORNERS = $(foreach mode,func shift,$(addprefix $(mode).,slow fast))
+
+# budget_sdc LEVEL, CONSTRAINTS
+define budget_sdc
+$(PYTHON) flow/handoff/budget.py --sdc $< --mode $(word 1,$(subst ., ,$*)) --level $(1) --constraints '$(2)' \
+  --output $@ || { rm -f $@; exit 1; }
+endef
+
+# the shard after the late change, under the frozen shard's setup and constraints
+HANDOFF_ECO_SDC = $(foreach variant,$(HANDOFF_MODE_CORNERS),$(HANDOFF)/fte_shard_eco/fte_shard_eco.$(variant).sdc \
+  $(HANDOFF)/fte_shard_eco/fte_shard_eco_budget.$(variant).sdc)
+
+$(HANDOFF)/fte_shard_eco/fte_shard_eco.%.sdc: build/fte_shard_eco/6_final.odb constraints/fte_shard.func.sdc \
+  constraints/fte_shard.shift.sdc flow/handoff/write_sdc.tcl flow/fte_shard/setup.tcl $(FLOW_LIBRARY)
+	$(call write_handoff_sdc,fte_shard_eco,$*,HANDOFF_SETUP=flow/fte_shard/setup.tcl HANDOFF_CONSTRAINTS=constraints/fte_shard)
+
+$(HANDOFF)/fte_shard_eco/fte_shard_eco_budget.%.sdc: $(HANDOFF)/fte_shard_eco/fte_shard_eco.%.sdc flow/handoff/budget.py
+	$(call budget_sdc,fte_shard_eco,constraints/fte_shard.*.sdc)
+
+handoff-sdc: $(HANDOFF_ECO_SDC)
+
+# the grade's shard
+HANDOFF_GRADE_SHARD = $(HANDOFF)/fte_shard_1g2
+HANDOFF_GRADE_SHARD_FILES = $(addprefix $(HANDOFF_GRADE_SHARD)/,6_final.v 6_final.spef 6_final.gds pin_order.txt \
+  fte_shard.lef $(foreach corner,slow typical fast,fte_shard_$(corner).lib) \
+  $(foreach variant,$(HANDOFF_MODE_CORNERS),fte_shard_1g2.$(variant).sdc fte_shard_1g2_budget.$(variant).sdc))
+
+$(addprefix $(HANDOFF_GRADE_SHARD)/,6_final.v 6_final.spef 6_final.gds): $(HANDOFF_GRADE_SHARD)/%: build/fte_shard_1g2/6_final.odb
+	mkdir -p $(@D)
+	cp build/fte_shard_1g2/$* $@
+
+$(addprefix $(HANDOFF_GRADE_SHARD)/,fte_shard.lef fte_shard_slow.lib fte_shard_typical.lib fte_shard_fast.lib): \
+  $(HANDOFF_GRADE_SHARD)/%: build/fte_shard_1g2/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_GRADE_SHARD)/pin_order.txt: build/fte_shard_1g2/6_final.odb flow/pin_order.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/pin_order.py --def build/fte_shard_1g2/6_final.def --output $@
+
+$(HANDOFF_GRADE_SHARD)/fte_shard_1g2.%.sdc: build/fte_shard_1g2/6_final.odb constraints/fte_shard_1g2.func.sdc \
+  constraints/fte_shard_1g2.shift.sdc flow/handoff/write_sdc.tcl flow/fte_shard_1g2/setup.tcl flow/fte_shard/setup.tcl \
+  $(FLOW_LIBRARY)
+	$(call write_handoff_sdc,fte_shard_1g2,$*)
+
+$(HANDOFF_GRADE_SHARD)/fte_shard_1g2_budget.%.sdc: $(HANDOFF_GRADE_SHARD)/fte_shard_1g2.%.sdc flow/handoff/budget.py
+	$(call budget_sdc,fte_shard_1g2,constraints/fte_shard_1g2.*.sdc)
+
+# the grade's top, around the grade's shard views
+HANDOFF_GRADE_TOP = $(HANDOFF)/fte_top_1g2
+HANDOFF_GRADE_TOP_VIEWS = $(addprefix $(HANDOFF_GRADE_TOP)/,fte_top.lef $(foreach corner,slow typical fast,fte_top_$(corner).lib))
+HANDOFF_GRADE_TOP_FILES = $(addprefix $(HANDOFF_GRADE_TOP)/,6_final.v 6_final.spef 6_final.gds pin_order.txt \
+  $(foreach variant,$(HANDOFF_MODE_CORNERS),fte_top_1g2.$(variant).sdc)) $(HANDOFF_GRADE_TOP_VIEWS)
+HANDOFF_GRADE_LIBERTY = $(foreach corner,slow typical fast,build/fte_shard_1g2/fte_shard_$(corner).lib)
+
+$(addprefix $(HANDOFF_GRADE_TOP)/,6_final.v 6_final.spef): $(HANDOFF_GRADE_TOP)/%: build/fte_top_1g2/6_final.odb
+	mkdir -p $(@D)
+	cp build/fte_top_1g2/$* $@
+
+$(HANDOFF_GRADE_TOP)/6_final.gds: build/fte_top_1g2/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_GRADE_TOP)/pin_order.txt: build/fte_top_1g2/6_final.odb flow/pin_order.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/pin_order.py --def build/fte_top_1g2/6_final.def --output $@
+
+# Release 1.0's abstract takes the constraints by their fixed name from the
+# top's setup, so the grade's own abstract runs it under the grade's setup.
+HANDOFF_GRADE_SETUP = flow/fte_top_1g2/setup.tcl flow/fte_top/setup.tcl flow/grade/libraries.tcl
+$(HANDOFF_GRADE_TOP_VIEWS) &: build/fte_top_1g2/6_final.odb $(HANDOFF_GRADE_LIBERTY) constraints/fte_top_1g2.func.sdc \
+  flow/fte_top_1g2/abstract.tcl flow/fte_top/abstract.tcl flow/grade/stage.tcl $(HANDOFF_GRADE_SETUP)
+	mkdir -p $(HANDOFF_GRADE_TOP)
+	for corner in slow typical fast; do \
+	  BUILD_DIR=build/fte_top_1g2 SHARD_VIEWS=build/fte_shard_1g2 ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(HANDOFF_GRADE_TOP) \
+	  $(PNR_RUN) -log $(HANDOFF_GRADE_TOP)/abstract_$$corner.log flow/fte_top_1g2/abstract.tcl > /dev/null \
+	  || { rm -f $(HANDOFF_GRADE_TOP_VIEWS); tail -20 $(HANDOFF_GRADE_TOP)/abstract_$$corner.log; exit 1; }; \
+	done
+
+$(HANDOFF_GRADE_TOP)/fte_top_1g2.%.sdc: build/fte_top_1g2/6_final.odb constraints/fte_top_1g2.func.sdc \
+  constraints/fte_top_1g2.shift.sdc $(HANDOFF_GRADE_LIBERTY) flow/handoff/write_sdc.tcl $(HANDOFF_GRADE_SETUP) \
+  $(FLOW_LIBRARY)
+	$(call write_handoff_sdc,fte_top_1g2,$*,SHARD_VIEWS=build/fte_shard_1g2)
+
+# The grade's top is taken before its shard's views, so that the shard's view
+# stamp is taken as the top's build takes it, as for release 1.0.
+.PHONY: handoff-grade handoff-grade-shard handoff-grade-top
+handoff-grade-shard: $(HANDOFF_GRADE_SHARD_FILES)
+handoff-grade-top: $(HANDOFF_GRADE_TOP_FILES)
+handoff-grade: handoff-grade-top handoff-grade-shard
+handoff: handoff-grade

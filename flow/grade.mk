@@ -38,6 +38,7 @@ $(foreach stage,$(GRADE_SHARD_STAGES),$(eval $(GRADE_SHARD_BUILD)/$(stage).sha: 
 # views for the grade's top, one corner a session
 GRADE_SHARD_VIEWS = $(GRADE_SHARD_BUILD)/fte_shard.lef $(foreach corner,slow typical fast,$(GRADE_SHARD_BUILD)/fte_shard_$(corner).lib)
 $(GRADE_SHARD_BUILD)/views.sha: STAMP_FILES = $(GRADE_SHARD_BUILD)/6_final.def $(GRADE_SHARD_SCRIPTS) $(FLOW_LIBRARY)
+$(GRADE_SHARD_BUILD)/views.sha: STAMP_WORDS =
 $(GRADE_SHARD_BUILD)/views.sha: FORCE | $(GRADE_SHARD_BUILD)/6_final.odb
 	$(write_stamp)
 $(GRADE_SHARD_VIEWS) &: $(GRADE_SHARD_BUILD)/views.sha

@@ -49,6 +49,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--sdc", required=True, help="the shard's hand-off SDC of the mode")
 parser.add_argument("--mode", required=True)
 parser.add_argument("--output", required=True)
+parser.add_argument("--level", default="fte_shard", help="the level that the hand-off names")
+parser.add_argument("--constraints", default="constraints/fte_shard.*.sdc", help="the level's constraints")
 args = parser.parse_args()
 
 try:
@@ -125,9 +127,9 @@ def budget_words(kind, side, clock, value):
 
 clocks = sorted({key[1] for _, values in buses.values() for key in values if isinstance(key, tuple)})
 tag = {"slow": "SS", "fast": "FF"}[corner]
-out = [f"# fte_shard boundary budget, {args.mode} mode, {tag} corner, written by flow/handoff/budget.py from {args.sdc.split('/')[-1]}",
+out = [f"# {args.level} boundary budget, {args.mode} mode, {tag} corner, written by flow/handoff/budget.py from {args.sdc.split('/')[-1]}",
        "# Port delays are given against the ideal clock edge at core_clk, with the clock propagated into",
-       "# the shard. They hold the budgets of constraints/fte_shard.*.sdc, which are set against the",
+       f"# the shard. They hold the budgets of {args.constraints}, which are set against the",
        f"# clock's mean insertion delay at the shard's registers, with the mean at {tag} added in.",
        f"# corner: {corner}"]
 for clock, (ss, ff) in sorted(latency.items()):

@@ -1,10 +1,12 @@
 """The hand-off's MANIFEST.txt: what each file is, the SRAM cells that its GDS
-files leave empty and where they stand, and how sign-off's DRC and LVS took
-them, quoted from the sign-off reports.
+files leave empty and where they stand, how sign-off's DRC and LVS took them,
+quoted from the sign-off reports, and which views of the 1.2 GHz grade equal
+release 1.0's.
 
 The empty cells and their placements are read from the GDS files themselves,
 and a sign-off report is quoted only where its inputs name the same GDS (by
-sha256) that the hand-off holds. Runs with KLayout's Python module.
+sha256) that the hand-off holds. A view of the grade that is missing fails the
+script after the listing is written. Runs with KLayout's Python module.
 """
 import argparse
 import hashlib
@@ -13,6 +15,9 @@ import os
 import sys
 
 import klayout.db as db
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+from compare_release import Unreadable, compare_gds  # noqa: E402
 
 DESCRIPTIONS = [
     ("*/6_final.gds", "layout, GDS (SRAM cells empty, see above)"),
@@ -71,6 +76,97 @@ def empty_cells(path):
     return found
 
 
+# the 1.2 GHz grade's levels, each against release 1.0's level of the same design
+GRADE_LEVELS = {"fte_shard_1g2": "fte_shard", "fte_top_1g2": "fte_top"}
+MODE_CORNERS = [f"{mode}.{corner}" for mode in ("func", "shift") for corner in ("slow", "fast")]
+
+
+def grade_views(level, release):
+    """(grade file, release 1.0 file, kind) of each view of a grade level"""
+    views = [(f"{release}.lef", f"{release}.lef", "lef"), ("pin_order.txt", "pin_order.txt", "pins")]
+    views += [(f"{release}_{corner}.lib", f"{release}_{corner}.lib", "bytes") for corner in ("slow", "typical", "fast")]
+    views += [(f"{level}.{variant}.sdc", f"{release}.{variant}.sdc", "sdc") for variant in MODE_CORNERS]
+    if release == "fte_shard":
+        views += [(f"{level}_budget.{variant}.sdc", f"{release}_budget.{variant}.sdc", "sdc") for variant in MODE_CORNERS]
+    views += [("6_final.v", "6_final.v", "bytes"), ("6_final.spef", "6_final.spef", "bytes"),
+              ("6_final.gds", "6_final.gds", "gds")]
+    return [(f"{level}/{grade}", f"{release}/{other}", kind) for grade, other, kind in views]
+
+
+def read_lef(path):
+    """(SIZE words, {pin: its lines}, set of OBS layers)"""
+    size = None
+    pins = {}
+    obstructions = set()
+    pin = None
+    in_obs = False
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "SIZE":
+            size = " ".join(words[1:]).rstrip(" ;")
+        elif words[0] == "PIN":
+            pin = words[1]
+            pins[pin] = []
+        elif pin and words[:2] == ["END", pin]:
+            pin = None
+        elif pin:
+            pins[pin].append(" ".join(words))
+        elif words[0] == "OBS":
+            in_obs = True
+        elif in_obs and words[0] == "END":
+            in_obs = False
+        elif in_obs and words[0] == "LAYER":
+            obstructions.add(words[1].rstrip(";"))
+    if size is None or not pins:
+        raise Unreadable(f"{path} holds no SIZE or no PIN")
+    return size, pins, obstructions
+
+
+def content_lines(path, kind):
+    lines = [line.rstrip("\n") for line in open(path) if not line.startswith("#")]
+    return [line for line in lines if line.strip()] if kind == "pins" else lines
+
+
+def compare_view(grade, release, kind):
+    """(equal, text)"""
+    if kind == "lef":
+        grade_size, grade_pins, grade_obs = read_lef(grade)
+        release_size, release_pins, release_obs = read_lef(release)
+        if grade_size != release_size:
+            return False, f"SIZE {grade_size} against {release_size}"
+        changed = sorted(name for name in set(grade_pins) | set(release_pins)
+                         if grade_pins.get(name) != release_pins.get(name))
+        if changed:
+            return False, f"SIZE {grade_size} equal, {len(changed)} pins differ, such as {changed[0]}"
+        text = f"SIZE {grade_size} and {len(grade_pins)} pins (direction, use, layers and shapes) equal"
+        if open(grade, "rb").read() == open(release, "rb").read():
+            return True, text + ", the file identical"
+        added = " ".join(sorted(grade_obs - release_obs)) or "none"
+        removed = " ".join(sorted(release_obs - grade_obs)) or "none"
+        return True, text + f"; the obstructions differ (layers added: {added}; removed: {removed})"
+    if kind in ("pins", "sdc"):
+        grade_lines, release_lines = content_lines(grade, kind), content_lines(release, kind)
+        if grade_lines == release_lines:
+            what = "pins by edge, position and layer" if kind == "pins" else "lines besides comments"
+            return True, f"{len(grade_lines)} {what} equal"
+        first = next((index for index, (a, b) in enumerate(zip(grade_lines, release_lines)) if a != b),
+                     min(len(grade_lines), len(release_lines)))
+        shown = grade_lines[first][:72] if first < len(grade_lines) else "the end of the file"
+        return False, f"{len(grade_lines)} lines against {len(release_lines)} besides comments, the first to differ: {shown}"
+    if kind == "gds":
+        equal, text = compare_gds(release, grade)
+        return equal, text.replace("the build ends", "the grade's GDS ends")
+    grade_bytes, release_bytes = open(grade, "rb").read(), open(release, "rb").read()
+    if grade_bytes == release_bytes:
+        return True, "byte for byte equal"
+    first = next((index for index, (a, b) in enumerate(zip(grade_bytes.splitlines(), release_bytes.splitlines()))
+                  if a != b), None)
+    where = f"from line {first + 1}" if first is not None else "in length"
+    return False, f"{len(grade_bytes)} bytes against {len(release_bytes)}, differs {where}"
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--handoff", required=True)
 parser.add_argument("--report", action="append", default=[], help="LEVEL=PATH of a sign-off report.json")
@@ -88,9 +184,10 @@ files.sort()
 hashes = {relative: sha256(os.path.join(args.handoff, relative)) for relative in files}
 
 out = ["Jerboa-FTE hand-off", "===================", "",
-       "Written by make handoff (flow/handoff/manifest.py). Views of fte_shard and fte_top as frozen, and",
-       "of the shard (fte_shard_eco) and the top's GDS (fte_top_eco) after the late change. The SDC files",
-       "stand alone: the timer wrote them from the routed layouts, and each was read once with its",
+       "Written by make handoff (flow/handoff/manifest.py). Views of fte_shard and fte_top as frozen, of",
+       "the shard (fte_shard_eco, with its own SDC and budgets) and the top's GDS (fte_top_eco) after the",
+       "late change, and of both levels of the 1.2 GHz speed grade (fte_shard_1g2, fte_top_1g2). The SDC",
+       "files stand alone: the timer wrote them from the routed layouts, and each was read once with its",
        "netlist and Liberty views in a session that took nothing from the project (checks/).", ""]
 
 out += ["SRAM macros: empty cells in every GDS", "-------------------------------------",
@@ -143,6 +240,33 @@ for item in args.report:
             out.append(f"    {part['name']}: {part['status']}, \"{part['text']}\"")
     out.append("")
 
+out += ["Speed grade at 1.2 GHz against release 1.0", "------------------------------------------",
+        "Each view of the grade is compared here with release 1.0's view of the same level: the LEF by",
+        "its SIZE and pins, the pin order by its pin lines, the SDC and budget files by their lines",
+        "besides comments, the GDS record by record with the dates of BGNLIB and BGNSTR set aside, and",
+        "every other view byte for byte.", ""]
+groups = {True: [], False: [], None: []}
+for level, release in GRADE_LEVELS.items():
+    for grade, other, kind in grade_views(level, release):
+        absent = [name for name, path in (("the grade's view", grade), ("release 1.0's view", other))
+                  if path not in hashes]
+        if absent:
+            groups[None].append((grade, other, f"{' and '.join(absent)} not in the hand-off"))
+            continue
+        try:
+            equal, text = compare_view(os.path.join(args.handoff, grade), os.path.join(args.handoff, other), kind)
+        except (OSError, Unreadable) as error:
+            equal, text = None, f"can't be compared: {error}"
+        groups[equal].append((grade, other, text))
+for equal, title in ((True, "Equal to release 1.0"), (False, "Different from release 1.0"), (None, "Missing or not comparable")):
+    if not groups[equal]:
+        continue
+    out.append(f"{title}:")
+    width = max(len(grade) for grade, _, _ in groups[equal])
+    for grade, other, text in groups[equal]:
+        out.append(f"  {grade:<{width}}  against {other}: {text}")
+    out.append("")
+
 out += ["Files", "-----", ""]
 width = max(len(relative) for relative in files)
 for relative in files:
@@ -152,3 +276,7 @@ for relative in files:
 with open(args.output, "w") as channel:
     channel.write("\n".join(out) + "\n")
 print(f"manifest: {len(files)} files listed in {args.output}")
+if groups[None]:
+    print(f"manifest: FAIL {len(groups[None])} views of the 1.2 GHz grade missing or not comparable, "
+          f"such as {groups[None][0][0]}")
+    sys.exit(1)

@@ -3,18 +3,24 @@
 # against a clock's mean arrival at the level's registers are resolved to
 # numbers with the mean insertion delay at one corner, so each corner gets a
 # file of its own and hold at SS reads the same boundary as hold at FF.
-set block $::env(HANDOFF_BLOCK)
+set level $::env(HANDOFF_BLOCK)
 set mode $::env(HANDOFF_MODE)
 set output $::env(HANDOFF_SDC)
 set corner $::env(HANDOFF_CORNER)
 if {$corner ni {slow fast}} {
   error "HANDOFF_CORNER must be slow or fast, not $corner"
 }
-source flow/$block/setup.tcl
+
+# A level built under another level's setup and constraints (the ECO shard)
+# names them; every other level takes its own.
+set setup [expr {[info exists ::env(HANDOFF_SETUP)] ? $::env(HANDOFF_SETUP) : "flow/$level/setup.tcl"}]
+set constraints [expr {[info exists ::env(HANDOFF_CONSTRAINTS)] ? $::env(HANDOFF_CONSTRAINTS) : "constraints/$level"}]
+set constraints $constraints.$mode.sdc
+source $setup
 
 read_db $build_dir/6_final.odb
 read_liberties
-if {$block eq "fte_top"} {
+if {[info exists shard_views]} {
   read_shard_liberties
 }
 set_layer_values
@@ -83,7 +89,7 @@ foreach command $commands {
   rename ::$command ::handoff_plain_$command
   proc ::$command {args} "resolve_delay $command {*}\$args"
 }
-set failed [catch {read_constraints constraints/$block.$mode.sdc} message]
+set failed [catch {read_constraints $constraints} message]
 foreach command $commands {
   rename ::$command {}
   rename ::handoff_plain_$command ::$command
@@ -92,7 +98,7 @@ if {$failed} {
   error $message
 }
 if {![dict size $::handoff_latency]} {
-  error "no port delay took a reference pin, so constraints/$block.$mode.sdc was not read with the clock tree"
+  error "no port delay took a reference pin, so $constraints was not read with the clock tree"
 }
 
 set written $output.written
@@ -111,16 +117,16 @@ if {$corner eq "fast"} {
 }
 set channel [open $output w]
 set tag [dict get {slow SS fast FF} $corner]
-puts $channel "# $block, $mode mode, $tag corner: constraints/$block.$mode.sdc as the timer wrote them from the"
+puts $channel "# $level, $mode mode, $tag corner: $constraints as the timer wrote them from the"
 puts $channel "# routed layout with its clock tree, clocks propagated. Port delays that the constraints give"
 puts $channel "# against the clock's mean insertion delay at the level's registers are resolved to numbers"
 puts $channel "# with the mean at $tag, for -max and -min delays alike. Use this file for timing at $tag."
 puts $channel "# corner: $corner"
 dict for {clock corners} $::handoff_latency {
   puts $channel [format "# %s mean insertion delay: %.1f ps at SS, %.1f ps at FF" $clock [dict get $corners slow] [dict get $corners fast]]
-  puts [format "write_sdc: %s %s %s %s mean insertion delay %.1f ps at SS, %.1f ps at FF" $block $mode $corner $clock \
+  puts [format "write_sdc: %s %s %s %s mean insertion delay %.1f ps at SS, %.1f ps at FF" $level $mode $corner $clock \
     [dict get $corners slow] [dict get $corners fast]]
 }
 puts -nonewline $channel $text
 close $channel
-puts "write_sdc: $block $mode $corner written to $output"
+puts "write_sdc: $level $mode $corner written to $output"
