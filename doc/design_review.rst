@@ -4,8 +4,8 @@ Jerboa-FTE design review
 The plan was reviewed twice against the requirements by working concrete cases
 through it. Every fault below was shown with its failing case, and the
 Jerboa-FTE plan carries each fix.
-R1 to R10 come from the review of the first plan and S1 to S5 from the review
-of the fixed plan. A covering run is named as a testbench run
+R1 to R10 come from the review of the first plan, S1 to S5 from the review
+of the fixed plan, and G1 to G5 from the review of the 1.2 GHz speed grade. A covering run is named as a testbench run
 (``+test=NAME``), a model run of ``model/murphi/run_models.sh``, an RTL
 assertion or a layout check. A row that names a run states what must show the
 fix, and the run records say whether it did.
@@ -94,3 +94,28 @@ fix, and the run records say whether it did.
      - medium
      - The sign-off command loads each instance of a hardened block with the power of that block's own sign-off run unless a ``macro_mw`` entry says otherwise, so no entry is written. Each shard carries 37.99 mW, its workload power with SRAMs, cells and clock tree, which is 152.0 mW of the top's 159.4 mW. The ECO build's shard run gives 38.00 mW (sign-off runs at commit 67f0c4d).
      - the top's IR-drop check (1.60% against 2%) and the targets check, which adds the shard's 0.58% for 2.18% against 3% (run record: Shard outline for 54% utilization)
+   * - G1
+     - The macros' typical-only arcs carry a 10% derate. The kit's cells are about 1.45 times slower at SS than at TT, so a macro read of about 310 ps instead of 240 ps leaves the read, compare and select path near -54 ps at 833 ps while sign-off reports it met.
+     - serious
+     - The grade derates the macro arcs by the kit's SS/TT ratio for setup and FF/TT for hold, each with the 5% OCV (1.52 and 0.69, derived by ``flow/grade/macro_derate.py`` and compared by ``make grade-derate``). Release 1.0's macro-path slack under the same derate is reported as an estimate.
+     - sign-off of ``fte_shard_1g2`` and ``fte_top_1g2`` with the derived derate; ``make grade-macro-estimate`` (worst macro paths of release 1.0 and of the grade under it; run record: Paths through the SRAM macros under the grade's derate)
+   * - G2
+     - The shard's own port budgets at 833 ps are not derived. Kept at 410 and 455 ps or scaled to 376 and 417 ps, one side of every spine crossing loses 34 to 76 ps, and nothing says which.
+     - serious
+     - Each 806 ps crossing is split again from the crossings measured in release 1.0 (inputs 560 ps, outputs 514 ps). The grade's shard constraints, configuration and hand-off budgets carry the split, and flat timing judges it.
+     - ``make grade-crossings`` (run record: Spine crossings for the 1.2 GHz grade); sign-off of ``fte_shard_1g2`` and ``fte_top_1g2``; flat timing of the grade in ``make grade-own-checks``
+   * - G3
+     - A placement region added to the top's scripts to close the counter carry at 833 ps also moves the counters in the 1.0 build, so release 1.0 no longer rebuilds what it shipped.
+     - serious
+     - Every grade setting lives in files of its own (``flow/grade.mk``, ``flow/fte_shard_1g2``, ``flow/fte_top_1g2``, the grade's constraints and configurations). The grade runs release 1.0's stage scripts with named replacements, and release 1.0's scripts and constraints are not changed. Its layouts rebuild byte-identical.
+     - release run of all six configurations, with ``make compare-release`` against a build of tag v1.0 (netlists and routed DEF byte for byte, GDS apart from the write time)
+   * - G4
+     - The crossing and reset max-delay bounds of one core period stay at 909 ps. A reset release of 870 ps meets them but arrives after the next 833 ps edge.
+     - serious
+     - Every bound of one core period is written as the constraints' ``$core_period``, so it is 833 ps in the grade.
+     - sign-off of ``fte_top_1g2`` (exceptions, crossings, slack); the grade's hand-off SDC, written by the timer from the constraints, holds 833 ps bounds
+   * - G5
+     - A patch that registers the counter carry between two 16-bit halves keeps throughput and latency, but a counter read at 0x0000FFFF plus one returns 0x00000000 for a cycle.
+     - minor
+     - An RTL patch keeps every port's cycle behaviour and is proved equivalent to the late-change RTL, or its behaviour is specified and tested. The grade closed without an RTL patch, so the RTL of the grade is the late-change RTL itself.
+     - sign-off of ``fte_shard_1g2`` and ``fte_top_1g2`` (the netlists against the late-change RTL, and the locked testbench at 833 ps)

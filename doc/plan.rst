@@ -8,7 +8,8 @@ shards. A shard holds a linear-hashing table of up to 256 buckets of four slots
 in SRAM macros, an overflow stash in flip-flops and a mover that splits buckets
 as the table fills. Responses leave on two lanes. A 32-bit AHB-Lite slave on
 the fabric clock holds the configuration and reads the counters. The engine is
-built in ASAP7 with a 1.1 GHz core clock.
+built in ASAP7 with a 1.1 GHz core clock, and a speed grade runs it at 1.2 GHz
+(see `Speed grade at 1.2 GHz`_).
 
 Ports, registers, opcodes, status codes, counters, reset lengths and the pin
 order are specified in :doc:`interface` (Jerboa-FTE interface) and are not
@@ -628,3 +629,140 @@ at most 3% of the shard's instances and keeps the outline, pins and macros.
 The frozen build stays reproducible. The ECO build has its own sign-off
 configuration with a ``[frozen]`` table, and all four placements, the top and
 flat timing sign off again.
+
+Speed grade at 1.2 GHz
+----------------------
+
+Release 1.1 adds a speed grade with ``core_clk`` at 833 ps. It is a drop-in
+for the 1.1 GHz engine of release 1.0: the same function (the frozen RTL with
+the late change), the same shard and top outlines, pins, pin order, macro
+placements and power grid. Only the timing views differ. Cycle counts do not
+change, so throughput stays at least 1.6 operations a cycle and lookup latency
+at most 13 cycles, and the grade moves 1.2/1.1 times as many operations a
+second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.1 GHz (release 1.0)
+     - 1.2 GHz grade
+   * - Configurations
+     - ``fte_shard``, ``fte_shard_eco``, ``fte_top``, ``fte_top_eco``
+     - ``fte_shard_1g2``, ``fte_top_1g2``
+   * - Shard source
+     - ``rtl/`` (frozen), late change by ECO on the routed database
+     - ``rtl/`` with the late change applied as ``eco/`` applies it, synthesized and laid out afresh
+   * - ``core_clk``
+     - 909 ps
+     - 833 ps
+   * - Shard port budgets (input arrival, output required)
+     - 410 ps, 455 ps
+     - 560 ps, 514 ps
+   * - Macro derate, late and early
+     - 1.10, 0.90
+     - 1.52, 0.69
+   * - SRAM power for static IR
+     - 4.0 mW, 1.5 mW
+     - 4.4 mW, 1.65 mW
+   * - Threshold voltages
+     - LVT, RVT
+     - LVT, RVT, SLVT
+
+``hclk``, the shift clock, uncertainty, OCV, corners, the top's port budgets
+and the IR shares are those of release 1.0. The top's port budgets are the
+parser's and the fabric's own delays, so they stay the same in picoseconds and
+the engine's side of each port loses 76 ps.
+
+Every setting of the grade lives in files of its own, so that release 1.0
+rebuilds byte for byte. The grade's constraints are
+``constraints/fte_shard_1g2.*.sdc`` and ``constraints/fte_top_1g2.*.sdc``. Its
+stage scripts under ``flow/fte_shard_1g2`` and ``flow/fte_top_1g2`` run release
+1.0's stage scripts with named replacements (the grade's setup, SLVT fillers
+and GDS layers, a tighter hold target on the shard's global routes, the chain
+tails' buffers held through the top's placement), and a replacement that is
+not found stops the stage. ``flow/grade.mk`` builds both levels into
+``build/fte_shard_1g2`` and ``build/fte_top_1g2``. The bounds of one core
+period (the crossings between the clocks and the core reset's wire) are written
+as ``$core_period`` in the top's constraints, so they are 833 ps in the grade.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The cycle at SS is 833 ps less 27 ps of uncertainty, 806 ps. The compare
+register path takes the SRAM read (331 ps under the grade's derate), the four
+key compares and the slot select, and wire and derate. Release 1.0's routed
+shard reads +49.7 ps on that path at 909 ps under the grade's derate, which
+projects to about -26 ps at 833 ps (run record: Paths through the SRAM macros
+under the grade's derate). The grade's shard is synthesized and placed against
+833 ps and the derate, and repair may use SLVT, so the path is built for the
+shorter cycle rather than inherited.
+
+Macro derate
+~~~~~~~~~~~~
+
+The SRAM macros have a typical Liberty view only. The grade scales their arcs
+as the kit scales its own standard cells. Over every combinational
+``cell_rise`` and ``cell_fall`` table entry of the kit's RVT libraries, the
+median ratio of SS to TT delay is 1.441 and of FF to TT 0.729. With the 5%
+on-chip variation that every other cell carries, the late derate is
+1.441 x 1.05 = 1.52 (rounded up) and the early derate 0.729 x 0.95 = 0.69
+(rounded down). ``flow/grade/macro_derate.py`` derives both from the kit, and
+``make grade-derate`` fails when a grade constraint file holds other values. The
+read arc of 218 ps at TT becomes 331 ps late and 150 ps early. The macros'
+setup and hold times are timing checks, which a cell-delay derate leaves at
+their typical values.
+
+Port budgets at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each spine crossing has 806 ps. Release 1.0's crossings were measured in a
+flat session of its sign-off netlists and SS extractions, every path split at
+the shard's pin and counted from the shard's mean clock arrival, as the shard's
+constraints count their delays. The spine took at most 507 ps on inputs
+(``cnt_sel``) and 499 ps on outputs (``rsp``, into a response queue's clock
+gate), and the shard at most 193 ps on inputs (``req``) and 277 ps on outputs
+(``shard_ready``). Release 1.0 met its crossings although the spine took more
+than its 410 and 455 ps in three groups, because the shard took far less than
+its share. One value serves each direction, and what is left at 806 ps is
+halved:
+
+- inputs: 806 - 507.1 - 193.0 = 105.9 ps, so inputs arrive 507.1 + 53.0 = 560 ps
+  into the cycle and the shard keeps 246 ps;
+- outputs: 806 - 498.6 - 277.2 = 30.2 ps, so outputs are required
+  498.6 + 15.1 = 514 ps before the edge and the shard keeps 292 ps.
+
+The split holds while the grade's shard keeps release 1.0's distance between
+its mean clock arrival and the spine's clock. Flat timing of the grade judges
+it (run record: Spine crossings for the 1.2 GHz grade).
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+SRAM power scales with the access rate, so the macros' figures for static IR
+are those of the requirements times 1.2/1.1, rounded up: 4.4 mW for each
+256x128 macro and 1.65 mW for the 256x32 macro. The shares stay 1% for the
+shard and 2% for the top.
+
+SLVT share
+~~~~~~~~~~
+
+Synthesis maps to LVT and RVT, LVT first, as in release 1.0. The grade's
+layout scripts also read the kit's SLVT cells, which repair may take for a
+cell on a late path. The specification allows 25% of cells. The grade's
+routed shard holds 474 SLVT cells of 15,439 (3.1%) and its top 455 of 19,405
+(2.3%), fill and taps aside (``make grade-own-checks``, targets check).
+
+Closure
+~~~~~~~
+
+Release 1.0's netlists, routed and timed under the grade's constraints, read
+-43.9 ps on the spine counters' carry and -4.3 ps on the request valid into
+its clock gate. Synthesized against 833 ps, the same RTL gives both paths 108
+and 62 ps more at placement on the same floorplan, and the routed grade reads
++28.3 and +81.3 ps on them. Synthesis at the grade's clock therefore closes
+both classes, and no placement region, useful skew or RTL change was needed.
+The grade's shard signs off with +35.7 ps of setup and +9.0 ps of hold, the
+top with +32.6 and +9.4 ps, and flat timing across both levels reads +32.6 ps
+of setup at SS and +9.4 ps of hold at FF (run record: Closure of the 1.2 GHz
+grade).
