@@ -17,7 +17,9 @@ Hand-off views
 ``build/handoff``, checks that each SDC loads on its own, and writes the
 listing ``build/handoff/MANIFEST.txt`` (each file with its size, sha256 and
 purpose, the empty SRAM cells and their placements, and the sign-off reports'
-words on them). None of them is committed.
+words on them). None of them is committed. Every GDS is written with its
+BGNLIB and BGNSTR dates set to 2000-01-01 00:00:00, so a rebuild gives the same
+bytes and the listing's sha256 identifies a layout.
 
 .. list-table::
    :header-rows: 1
@@ -41,13 +43,13 @@ words on them). None of them is committed.
      - one, frozen and after the ECO, because the kit has one set of RC rules for every corner
      - one, for flat timing with the shard's own SPEF
    * - SDC
-     - ``fte_shard.MODE.CORNER.sdc`` for the ``func`` and ``shift`` modes at SS (``slow``) and FF (``fast``), standalone (below)
+     - ``fte_shard.MODE.CORNER.sdc`` for the ``func`` and ``shift`` modes at SS (``slow``) and FF (``fast``), standalone (below); ``fte_shard_eco/fte_shard_eco.MODE.CORNER.sdc`` after the ECO
      - ``fte_top.MODE.CORNER.sdc``, the same four, standalone (below)
    * - Pin order
      - west edge, spine field order
      - south and north edges, from the interface specification
    * - Budgets
-     - ``fte_shard_budget.MODE.CORNER.sdc``, the same four: clock, mode constants, port delays by port group, drive and load
+     - ``fte_shard_budget.MODE.CORNER.sdc``, the same four: clock, mode constants, port delays by port group, drive and load; ``fte_shard_eco_budget.MODE.CORNER.sdc`` after the ECO
      -
    * - Listing
      - ``MANIFEST.txt`` for the whole hand-off
@@ -80,6 +82,9 @@ header repeats them):
      - Mean insertion delay at SS
      - Mean insertion delay at FF
    * - ``fte_shard``, ``core_clk``
+     - 211.4 ps
+     - 129.9 ps
+   * - ``fte_shard_eco``, ``core_clk``
      - 211.4 ps
      - 129.9 ps
    * - ``fte_top``, ``core_clk``
@@ -133,6 +138,45 @@ reports in full where their inputs hold the hand-off's GDS. No check looked
 inside an SRAM, and the merged layouts must be checked against the wires that
 reach their pins.
 
+1.2 GHz grade
+-------------
+
+The grade (``fte_shard_1g2``, ``fte_top_1g2``) is a drop-in for the 1.1 GHz
+engine. Its views stand beside release 1.0's in ``build/handoff/fte_shard_1g2``
+and ``build/handoff/fte_top_1g2``: shard and top LEF, Liberty at SS, TT and FF,
+standalone SDC by mode and corner, the shard's budgets at 833 ps, netlists,
+SPEF, GDS and pin order. ``MANIFEST.txt`` compares each with release 1.0's by
+content. The LEF abstracts have release 1.0's size and pins (their
+obstructions also name the SLVT implant layers), and the pin orders are equal.
+The Liberty views, SDC, budgets, netlists, SPEF and GDS differ. The grade's
+netlists use the kit's SLVT cells as well as LVT and RVT, so a session that
+loads them needs the SLVT Liberty views too, as the hand-off check does.
+
+In the grade ``core_clk`` is 833 ps. The shard's budgets are inputs arriving
+560 ps after the edge and outputs required 514 ps before it, split again from
+release 1.0's measured crossings (see the plan). Every max-delay bound of one
+core period is 833 ps. The SRAM arcs carry a derate of 1.52 late and 0.69
+early, the kit's SS/TT and FF/TT ratios with the on-chip variation, and every
+figure that rests on them is still an estimate. The mean insertion delays,
+measured on the grade's routed layouts by ``make handoff`` in the release run
+of release 1.1 (commit bf4449e), are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and clock
+     - Mean insertion delay at SS
+     - Mean insertion delay at FF
+   * - ``fte_shard_1g2``, ``core_clk``
+     - 183.8 ps
+     - 109.4 ps
+   * - ``fte_top_1g2``, ``core_clk``
+     - 373.7 ps
+     - 212.6 ps
+   * - ``fte_top_1g2``, ``hclk``
+     - 106.9 ps
+     - 55.9 ps
+
 Clocks and resets at the boundary
 ---------------------------------
 
@@ -143,7 +187,7 @@ Clocks and resets at the boundary
      - Domain
      - Notes
    * - ``core_clk``
-     - 909 ps in ``func``, 10 ns in ``shift``
+     - 909 ps in ``func`` (833 ps in the 1.2 GHz grade), 10 ns in ``shift``
      - south edge, centre; one tree for the spine and the four shards
    * - ``hclk``
      - 2.0 ns in ``func``, 10 ns in ``shift``
@@ -238,4 +282,4 @@ Open items
 The signed-off build uses a shard outline of 91.1 x 182.2 um and a die of
 212.22 x 416.61 um, at 54.2% shard utilization. Every level and the ECO build
 give SIGNOFF PASS in release 1.0 (commit 6029097), and ``signoff/pending`` is
-empty. The hand-off has no standalone SDC of the shard after the late change.
+empty.

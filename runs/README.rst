@@ -178,6 +178,46 @@ the level without fill, in um2; utilization counts macros and taps too.
      - 0
      - mutants 30 of 30 and 19 of 20 at both levels; DEF and netlists byte-identical to the run at eeab5c9
      - Late change as an ECO
+   * - 1.2 GHz grade, first pass: synthesis against 833 ps, release 1.0's stage scripts under the grade's setup, placeholder shard budgets 376/417 ps
+     - grade shard, grade top
+     - shard sign-off, all but the record; top routed
+     - +43.7 shard (sign-off), +55.8 top (flow)
+     - 0
+     - +2.9 shard, +11.1 top (flow)
+     - 0
+     - 0
+     - shard 53.7%, 261 SLVT cells
+     - Closure of the 1.2 GHz grade
+   * - 1.2 GHz grade, final build: shard budgets 560/514 ps from the measured crossings, hold repaired to 14 ps on the shard's global routes
+     - grade shard, grade top
+     - sign-off, SIGNOFF PASS (shard), top passing all but DRC and LVS of a stale GDS, which then passed alone; grade own checks all pass
+     - +35.7 shard, +32.6 top; +32.6 flat at SS
+     - 0
+     - +9.0 shard, +9.4 top; +9.4 flat at FF
+     - 0
+     - 0
+     - shard 54.1%; SLVT 3.1% shard, 2.3% top
+     - Closure of the 1.2 GHz grade; Spine crossings for the 1.2 GHz grade
+   * - release run at commit f7ef141: ``make signoff``, ``make handoff`` and ``make compare-release`` in a fresh clone with an empty build folder
+     - all six configurations
+     - SIGNOFF PASS for five; ``fte_top_1g2`` failed DRC and LVS because the grade top's picture stopped its make call before the GDS merge; own checks of both grades, hand-off and comparison passed
+     - as the next row
+     - 0
+     - as the next row
+     - 0
+     -
+     - release 1.0's 14 files equal to tag v1.0's build
+     - this table
+   * - release 1.1: ``make signoff``, ``make handoff`` and ``make compare-release`` in a fresh clone of commit bf4449e with an empty build folder (7,322 s, 127 s and 18 s at 8 threads)
+     - all six configurations
+     - SIGNOFF PASS for all six under the release bars; own checks of both grades, hand-off load check of 32 files and comparison with tag v1.0 pass
+     - +101.9 shard, +101.5 ECO, +39.4 top; grade +35.7 shard, +32.6 top; flat +38.7 and +32.6 at SS
+     - 0
+     - +8.5 shard, +8.3 ECO, +10.9 top; grade +9.0 shard, +9.4 top; flat +9.6 and +9.4 at FF
+     - 0
+     - 0
+     - release 1.0's netlists and routed DEF byte-identical to tag v1.0's build, its GDS apart from the dates
+     - Closure of the 1.2 GHz grade
    * - DRC on other draws of windows, seeds 2 to 5 (shard) and 2, 3 (top), on the release run's layouts
      - shard, top
      - sign-off ``drc`` check alone
@@ -191,11 +231,15 @@ the level without fill, in um2; utilization counts macros and taps too.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 layouts of commit 8a1817d (runs of their own with ``--record``, because a
-release run only compares), and ``cells_changed`` recorded on the build of
-commit 9869a2a, whose layouts are byte-identical to the release's. The
-``signoff_*.txt`` files hold the verdict lines of release 1.0 (commit 6029097)
-with the ``goals``, ``size`` and ``mutants`` items from its reports,
-``own_checks.txt`` the lines of its own checks and hand-off check, and
-``handoff_manifest.txt`` its hand-off listing. The pictures are of the placed
-and routed shard and top of that run, drawn by the flow's picture scripts and
+release run only compares), ``cells_changed`` recorded on the build of commit
+9869a2a, whose layouts are byte-identical to the release's, and the grade's
+figures recorded on the build of commit d708c5d. The ``signoff_*.txt`` files
+hold the verdict lines of release 1.1 (commit bf4449e) for all six
+configurations with the ``goals``, ``size`` and ``mutants`` items from their
+reports, ``own_checks.txt`` the lines of its own checks of both grades and its
+hand-off check, ``release_compare.txt`` its comparison of release 1.0's files
+with a build of tag v1.0, and ``handoff_manifest.txt`` its hand-off listing.
+The pictures ``fte_*_place.png`` and ``fte_*_final.png`` are of the placed and
+routed shard and top of release 1.0, and ``fte_top_1g2_final.png`` of the
+grade's routed top in release 1.1, drawn by the flow's picture scripts and
 scaled to 320 pixels wide.

@@ -7,7 +7,8 @@ linear-hashing table of 256 buckets in five SRAM macros with a 12-entry stash
 and a background mover that splits buckets under traffic. Responses leave on two
 lanes, and a 32-bit AHB-Lite slave on the fabric clock holds the configuration
 and the counters. It is built in ASAP7 at 1.1 GHz as one hardened shard
-partition placed four times (the west pair mirrored) on a central spine.
+partition placed four times (the west pair mirrored) on a central spine, and
+a 1.2 GHz speed grade of the same engine is a drop-in for it.
 
 <img src="runs/fte_top_final.png" width="160" alt="fte_top, routed: four shard placements on the spine">
 
@@ -18,56 +19,59 @@ The routed top, from release 1.0 (commit 6029097).
 | Release | Commit | Signed off at |
 |---|---|---|
 | 1.0 | 6029097 | SIGNOFF PASS under the release bars for `fte_shard`, `fte_shard_eco`, `fte_top` and `fte_top_eco`, every own check passing, hand-off written and loaded; `signoff/pending` empty |
+| 1.1 | bf4449e | SIGNOFF PASS under the release bars for the four configurations of release 1.0 and for the 1.2 GHz grade's `fte_shard_1g2` and `fte_top_1g2`, every own check of both grades passing, hand-off of both grades written and loaded, release 1.0's netlists and routed DEF byte-identical to a build of tag v1.0; `signoff/pending` empty |
+
+Release 1.1 adds the 1.2 GHz grade: the frozen RTL with the late change,
+synthesized and laid out afresh against 833 ps on release 1.0's outlines,
+pins, pin order, macro placements and power grid (see the plan's section
+"Speed grade at 1.2 GHz"). It was built by `make signoff`, `make handoff` and
+`make compare-release` in a fresh clone of commit bf4449e with an empty build
+folder, in 7,322 s, 127 s and 18 s of wall time, with synthesis, place and route and
+sign-off at 8 threads and the ECO, the tops' stages and the own checks at 4 (verdict lines in `runs/signoff_*.txt`, own-check and
+hand-off lines in `runs/own_checks.txt`, the byte comparison in
+`runs/release_compare.txt`, the hand-off listing in
+`runs/handoff_manifest.txt`). The mutant check caught 30 of 30 and 19 of 20
+at both levels of both grades. Closed: every target below at both grades, the
+grade's hand-off, the standalone SDC of the shard after the late change, and
+GDS files that a rebuild reproduces byte for byte. Open: the weaknesses listed
+below; no sign-off item is pending.
 
 Release 1.0 was built by `make signoff` and then `make handoff` in a fresh
 clone of commit 6029097 with an empty build folder, in 3,191 s and 45 s of wall
-time, with synthesis, place and route and sign-off at 8 threads, the ECO at 4
-and the own checks at 4 (verdict lines in `runs/signoff_*.txt`, own-check and
-hand-off lines in `runs/own_checks.txt`, the hand-off listing in
-`runs/handoff_manifest.txt`). Its layouts and netlists are byte-identical to
-those of the run at commit eeab5c9. Closed: every target below, the late
-change, the hand-off views and their load check. Open: the weaknesses listed
-below; no sign-off item is pending.
+time. Release 1.1 rebuilds its four configurations with the same scripts,
+constraints and settings, and they sign off again.
 
 ## Targets and results
 
-Figures come from release 1.0, `make signoff` in a fresh clone of commit
-6029097 with an empty build folder (whole sign-off runs of every configuration under the
-release bars, and the own checks), and from the run records under `runs/`,
-except where a row names another run. Paths through the SRAM macros rest on their
-typical-only Liberty views and are estimates.
+Figures come from release 1.1, `make signoff` in a fresh clone of commit
+bf4449e with an empty build folder (whole sign-off runs of every configuration
+under the release bars, and the own checks of both grades), and from the run
+records under `runs/`, except where a row names another run. Release 1.0's
+four configurations rebuild byte for byte in that run, so their figures are
+those of release 1.0. Paths through the SRAM macros rest on their typical-only
+Liberty views and are estimates.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 5% OCV, setup | 909 ps, 27 ps uncertainty | shard +101.9 ps, top +39.4 ps | sign-off, both levels |
-| Hold at SS and FF | 8 ps uncertainty | shard +8.5 ps, top +10.9 ps (FF) | sign-off, both levels |
-| Fabric clock, scan shift | 2.0 ns, 10 ns | met in both modes; shift setup +5.3 ns | sign-off, top |
-| Port budgets | requests 365/410 ps, responses 410/365 ps, AHB-Lite 1.1 ns | met; port skew 5.6 ps | sign-off, top |
-| Throughput | at least 1.6 operations per cycle | 1.653 | bench run `+test=workload` |
-| Lookup latency | at most 13 cycles | 11 on each of 112 lookups without contention, 72 of them beside a lookup of another shard on the other lane | bench run `+test=latency` |
-| Shard utilization | 54% | 54.2% in 91.1 x 182.2 um (die 16,598 um2, held by the specification to 16,590 to 16,610) | sign-off, shard and ECO shard (`goals`); own check, `make check-targets` |
-| Cell count | about 12,000 a shard, ceiling 24,000; 16,000 at the top, ceiling 32,000 | 12,072 a shard (12,491 after the ECO), 15,413 at the top, buffers and ties aside | sign-off, `size` at both levels |
-| Channel between shards | at most 12 um | 11.91 um | own check, `make check-targets` |
-| SLVT share | at most 25% of cells | 0% | own check, `make check-targets` |
-| Static IR drop per rail | 3%, shared 1% shard and 2% top | shard 0.58%, top 1.60%, sum 2.18% | sign-off, both levels; own check, `make check-targets` |
-| Late change | at most 3% of the shard's instances; every level signs off again | 19 added, 18 removed, 0 resized: 37 of 15,349 instances, taps and fill aside (0.24%, bound 460); shard setup +101.5 ps, hold +8.3 ps; flat func setup +38.7 ps, hold +9.6 ps | sign-off, `fte_shard_eco` (`goals`: `cells_changed`) and `fte_top_eco`; `make eco-count`; flat timing after the ECO |
-| DRC and LVS | no class beyond a stock block's | clean (sampled windows) | sign-off, both levels |
-| Flat timing across both levels | no negative slack | func setup +38.7 ps at SS and +257.0 ps at FF, hold +26.0 ps at SS and +9.6 ps at FF; shift met | own check, `make check-flat-timing` |
+| Target | Specification | 1.1 GHz (release 1.0) | 1.2 GHz grade (release 1.1) | Run |
+|---|---|---|---|---|
+| Core clock at SS, 5% OCV, setup | 909 ps or 833 ps, 27 ps uncertainty | shard +101.9 ps, top +39.4 ps | shard +35.7 ps, top +32.6 ps | sign-off, both levels |
+| Hold at SS and FF | 8 ps uncertainty | shard +8.5 ps, top +10.9 ps (FF) | shard +9.0 ps, top +9.4 ps (FF) | sign-off, both levels |
+| Fabric clock, scan shift | 2.0 ns, 10 ns | met in both modes; shift setup +5.3 ns | met in both modes | sign-off, top |
+| Port budgets | requests 365/410 ps, responses 410/365 ps, AHB-Lite 1.1 ns | met; port skew 5.6 ps | met | sign-off, top |
+| Throughput | at least 1.6 operations per cycle | 1.653 | 1.653 (bench at 833 ps) | bench run `+test=workload` |
+| Lookup latency | at most 13 cycles | 11 on each of 112 lookups without contention, 72 of them beside a lookup of another shard on the other lane | 11 | bench run `+test=latency` |
+| Shard utilization | 54% | 54.2% in 91.1 x 182.2 um (die 16,598 um2, held by the specification to 16,590 to 16,610) | 54.1%, same outline (die 16,598 um2; top 88,413 um2, held to 88,400 to 88,430) | sign-off (`goals`); own check, `make check-targets` |
+| Cell count | about 12,000 a shard, ceiling 24,000; 16,000 at the top, ceiling 32,000 | 12,072 a shard (12,491 after the ECO), 15,413 at the top, buffers and ties aside | 12,092 a shard, 15,565 at the top (synthesized) | sign-off, `size` |
+| Channel between shards | at most 12 um | 11.91 um | 11.91 um | own check, `make check-targets` |
+| SLVT share | at most 25% of cells | 0% | shard 3.1%, top 2.3% | own check, `make check-targets` |
+| Static IR drop per rail | 3%, shared 1% shard and 2% top | shard 0.58%, top 1.60%, sum 2.18% | VDD 0.71% + 1.74% = 2.45%, VSS 0.68% + 1.27% = 1.95% (SRAMs at 4.4 and 1.65 mW) | sign-off, both levels; own check, `make check-targets` |
+| Late change | at most 3% of the shard's instances; every level signs off again | 19 added, 18 removed, 0 resized: 37 of 15,349 instances, taps and fill aside (0.24%, bound 460); shard setup +101.5 ps, hold +8.3 ps; flat func setup +38.7 ps, hold +9.6 ps | in the RTL of the grade | sign-off, `fte_shard_eco` (`goals`: `cells_changed`) and `fte_top_eco`; `make eco-count`; flat timing after the ECO |
+| DRC and LVS | no class beyond a stock block's | clean (sampled windows) | clean (sampled windows) | sign-off, both levels |
+| Flat timing across both levels | no negative slack | func setup +38.7 ps at SS and +257.0 ps at FF, hold +26.0 ps at SS and +9.6 ps at FF; shift met | func setup +32.6 ps at SS and +215.6 ps at FF, hold +11.0 ps at SS and +9.4 ps at FF; shift met | own check, `make check-flat-timing`, `make grade-own-checks` |
+| Macro read path under the grade's derate (1.52/0.69) | estimate | +49.7 ps at 909 ps (about -26 ps if run at 833 ps) | +102.4 ps at 833 ps | `make grade-macro-estimate` |
 
-Status at this commit: the design is signed off at release 1.0, commit
-6029097; the commits after it change only records under `runs/` and
-documents. Release 1.0 gave SIGNOFF PASS under the release bars for
-`fte_shard`, `fte_top`, the ECO shard `fte_shard_eco` and the top around it
-`fte_top_eco`, with the shard's limits as corrected at RTL freeze (24,000
-cells, die area 16,590 to 16,610 um2) and the late change held to one bound on
-the instances it touches; both ECO configurations ran with their `[frozen]`
-tables. The mutant check caught 30 of 30 and 19 of 20 at both levels. Every
-own check passed: flat timing before and after the ECO, the scan shift
-simulation of all 24 chains, the four-state simulation, the targets check, the
-floorplan and scan check on the routed shard, the derivation of the late
-change's bound and the load check of the twelve hand-off SDC files. The shard
-outline is 91.1 x 182.2 um and the die 212.22 x 416.61 um. The RTL is frozen
-at commit 3c95ab5, and the late change enters only as the ECO patch. `signoff/pending` is empty.
+Status at this commit: release 1.0's design is signed off at commit 6029097
+and both grades at release 1.1, commit bf4449e; the commits after it change
+only records under `runs/` and documents. `signoff/pending` is empty.
 
 Cell counts: the first estimates were 24,000 cells a shard and 16,000 at the
 top. The first synthesis at the largest stash depth gave 12,077 cells a shard,
@@ -107,12 +111,23 @@ design holds 63,701 cells at all levels, against the first estimate of about
   not searched for crossings.
 - The func-mode budgets of the scan ports and of `core_rst_n` (100 ps) are the
   project's choice, because the specification gives them only in shift mode.
-- The hand-off has no standalone SDC of the shard after the late change
-  (`fte_shard_eco`). Its ports and constraints are those of the frozen shard,
-  but its mean clock insertion delay was not measured for the hand-off.
 - The hand-off SDC files are written in a session that holds both corners;
   the driving cell's library is renamed to the FF one in the `fast` files,
   and the check loads each file with its own corner's Liberty.
+- The grade's SRAM derate (1.52 late, 0.69 early) acts on the macros' cell
+  delays only; their setup and hold times keep their typical 50 ps. The
+  derate is the kit's median standard-cell ratio, not a characterization of
+  the SRAM.
+- The grade's shard outputs keep 15 ps a side of the 806 ps crossing over
+  the worst measured groups (run record: Spine crossings for the 1.2 GHz
+  grade). The split was measured on release 1.0's layouts, and the grade's
+  shard has a shorter insertion delay (183.8 ps against 211.4 ps at SS), so
+  only flat timing of the grade, which passes, judges the boundary as built.
+- The grade's top holds the buffers at the scan chains' tails through
+  placement, because setup repair at 833 ps removed two of them and the
+  chain reordering needs them.
+- The macro-path figures of the grade are estimates that rest on the
+  typical-only SRAM views, as in release 1.0.
 - The Murphi models leave out the spine, response back-pressure, ages,
   counters, FULL, resets and levels above 2 (`model/murphi/README.rst`).
 
@@ -121,21 +136,27 @@ design holds 63,701 cells at all levels, against the first estimate of about
 The test command is `.ci/run`, which installs what it needs and calls
 `make ci`: the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the shard flow through placement with its floorplan and
-scan checks and the equivalence proof, the own checks' bad inputs, and the
-early sign-off of both levels. From a fresh clone of commit 6029097 with an empty
-`HOME` it took 9 minutes with six jobs, beside the release run. `make signoff` rebuilds every level
-from a clean checkout to GDS, the late-change ECO included, runs the sign-off
-command with its release bars (no item may be open) and then the project's own
-checks (`make own-checks`, and flat timing again after the ECO). The sign-off
-command's figures are recorded in `runs/signoff.csv` by runs of their own,
-because a release run only compares against the record. `make handoff` writes
-the hand-off views to `build/handoff` with a listing, `MANIFEST.txt` (see the
-integration notes), and fails if a hand-off SDC does not load on its own. Its
-GDS files hold the SRAM macros (`fakeram_256x128`, `fakeram7_256x32`) as empty
-cells, because the kit has no layout for them: chip assembly must merge in
-their layouts, and sign-off's DRC and LVS took them as black boxes at their
-LEF pins. `make model` runs the Murphi
-models outside CI.
+scan checks and the equivalence proof, the own checks' bad inputs, the early
+sign-off of both levels, and for the 1.2 GHz grade the lock and bench checks at
+833 ps and the early sign-off of its placed shard. From a fresh clone of
+commit f7ef141 with an empty `HOME` it passed in 604 s with eight jobs, beside
+a release run; the grade's part took about 70 s of it. The release commit
+bf4449e differs from f7ef141 only in the grade top's picture script. `make signoff`
+rebuilds every level of both grades from a clean checkout to GDS, the
+late-change ECO included, runs the sign-off command with its release bars (no
+item may be open) and then the project's own checks (`make own-checks`, flat
+timing again after the ECO, `make grade-own-checks`, and the grade's
+macro-path and path-class reports). The sign-off command's figures are
+recorded in `runs/signoff.csv` by runs of their own, because a release run only
+compares against the record. `make compare-release RELEASE_REFERENCE=DIR`
+compares release 1.0's netlists, routed DEF and GDS with those of another
+build folder. `make handoff` writes the hand-off views of both grades to
+`build/handoff` with a listing, `MANIFEST.txt` (see the integration notes), and
+fails if a hand-off SDC does not load on its own. Its GDS files hold the SRAM
+macros (`fakeram_256x128`, `fakeram7_256x32`) as empty cells, because the kit
+has no layout for them: chip assembly must merge in their layouts, and
+sign-off's DRC and LVS took them as black boxes at their LEF pins. `make
+model` runs the Murphi models outside CI.
 
 Required tools: the installed `signoff` command (the project's sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
@@ -151,7 +172,7 @@ ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME`.
 | `tb/`, `tests/` | testbench, generated cases, own-check benches and bad inputs |
 | `model/` | reference model, case generator, Murphi models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and check scripts, by level |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and check scripts, by level; the grade's in `fte_shard_1g2/`, `fte_top_1g2/` and `grade/` |
 | `eco/` | the late change as a patch and its build |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `doc/` | plan, interface, design review, integration notes |
