@@ -1,6 +1,6 @@
-"""Compares a build of release 1.0's levels with a reference build of the same
-release: the netlists and the routed DEF byte for byte, and the GDS record by
-record with the dates of its BGNLIB and BGNSTR records set aside."""
+"""Compares the flow outputs of released configurations with a reference build
+of the release: the netlists and the routed DEF byte for byte, and the GDS
+record by record with the dates of its BGNLIB and BGNSTR records set aside."""
 
 import argparse
 import bisect
@@ -15,7 +15,10 @@ LEVELS = {
     "fte_shard_eco": ["1_synth.v", "6_final.v", "6_final.def", "6_final.gds"],
     "fte_top": ["1_synth.v", "6_final.v", "6_final.def", "6_final.gds"],
     "fte_top_eco": ["6_final.def", "6_final.gds"],
+    "fte_shard_1g2": ["1_synth.v", "6_final.v", "6_final.def", "6_final.gds"],
+    "fte_top_1g2": ["1_synth.v", "6_final.v", "6_final.def", "6_final.gds"],
 }
+RELEASE_1_0 = ["fte_shard", "fte_shard_eco", "fte_top", "fte_top_eco"]
 
 RECORD_NAMES = {
     0x00: "HEADER", 0x01: "BGNLIB", 0x02: "LIBNAME", 0x03: "UNITS", 0x04: "ENDLIB", 0x05: "BGNSTR",
@@ -128,7 +131,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reference", required=True, help="build folder of the reference")
     parser.add_argument("--build", required=True, help="build folder to compare")
-    parser.add_argument("--levels", nargs="+", default=list(LEVELS), choices=list(LEVELS))
+    parser.add_argument("--levels", nargs="+", default=RELEASE_1_0, choices=list(LEVELS))
     args = parser.parse_args()
 
     failures = 0

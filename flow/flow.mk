@@ -20,14 +20,22 @@ SHARD_WIDTH ?= 91.1
 SHARD_HEIGHT ?= 182.2
 export SHARD_WIDTH SHARD_HEIGHT
 
-# stage NAME SCRIPT INPUT OUTPUT for block $(1)
+# A configuration runs the stage scripts of its level (its STAGES, release
+# 1.0's flow/LEVEL) under its own setup, flow/CONFIGURATION/setup.tcl, which the
+# scripts read through FLOW_SETUP; its constraints are its SDC.
+stage_dir = $(or $($(1)_STAGES),flow/$(1))
+stage_sdc = $(or $($(1)_SDC),constraints/$(1).func.sdc)
+
+# stage NAME SCRIPT INPUT OUTPUT for configuration $(1)
 define block_stage
-$(BUILD)/$(1)/$(4).sha: STAMP_FILES = $(BUILD)/$(1)/$(3) flow/$(1)/$(2).tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc $(FLOW_LIBRARY)
+$(BUILD)/$(1)/$(4).sha: STAMP_FILES = $(BUILD)/$(1)/$(3) $$(call stage_dir,$(1))/$(2).tcl flow/$(1)/setup.tcl \
+  $$(wildcard $$(call stage_dir,$(1))/setup.tcl) $$(call stage_sdc,$(1)) $(FLOW_LIBRARY)
 $(BUILD)/$(1)/$(4).sha: STAMP_WORDS = $$($(1)_SETTINGS)
 $(BUILD)/$(1)/$(4).sha: FORCE | $(BUILD)/$(1)/$(3)
 	$$(write_stamp)
 $(BUILD)/$(1)/$(4).odb: $(BUILD)/$(1)/$(4).sha
-	BUILD_DIR=$(BUILD)/$(1) $$(PNR_RUN) -log $(BUILD)/$(1)/$(4).log flow/$(1)/$(2).tcl > /dev/null \
+	FLOW_SETUP=flow/$(1)/setup.tcl BUILD_DIR=$(BUILD)/$(1) \
+	  $$(PNR_RUN) -log $(BUILD)/$(1)/$(4).log $$(call stage_dir,$(1))/$(2).tcl > /dev/null \
 	  || { rm -f $$@; tail -30 $(BUILD)/$(1)/$(4).log; exit 1; }
 endef
 
@@ -217,15 +225,15 @@ $(HANDOFF_GRADE_TOP)/pin_order.txt: build/fte_top_1g2/6_final.odb flow/pin_order
 	mkdir -p $(@D)
 	$(PYTHON) flow/pin_order.py --def build/fte_top_1g2/6_final.def --output $@
 
-# Release 1.0's abstract takes the constraints by their fixed name from the
-# top's setup, so the grade's own abstract runs it under the grade's setup.
-HANDOFF_GRADE_SETUP = flow/fte_top_1g2/setup.tcl flow/fte_top/setup.tcl flow/grade/libraries.tcl
+# release 1.0's abstract of the top under the grade's setup
+HANDOFF_GRADE_SETUP = flow/fte_top_1g2/setup.tcl flow/fte_top/setup.tcl
 $(HANDOFF_GRADE_TOP_VIEWS) &: build/fte_top_1g2/6_final.odb $(HANDOFF_GRADE_LIBERTY) constraints/fte_top_1g2.func.sdc \
-  flow/fte_top_1g2/abstract.tcl flow/fte_top/abstract.tcl flow/grade/stage.tcl $(HANDOFF_GRADE_SETUP)
+  flow/fte_top/abstract.tcl $(HANDOFF_GRADE_SETUP)
 	mkdir -p $(HANDOFF_GRADE_TOP)
 	for corner in slow typical fast; do \
-	  BUILD_DIR=build/fte_top_1g2 SHARD_VIEWS=build/fte_shard_1g2 ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(HANDOFF_GRADE_TOP) \
-	  $(PNR_RUN) -log $(HANDOFF_GRADE_TOP)/abstract_$$corner.log flow/fte_top_1g2/abstract.tcl > /dev/null \
+	  FLOW_SETUP=flow/fte_top_1g2/setup.tcl BUILD_DIR=build/fte_top_1g2 SHARD_VIEWS=build/fte_shard_1g2 \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(HANDOFF_GRADE_TOP) \
+	  $(PNR_RUN) -log $(HANDOFF_GRADE_TOP)/abstract_$$corner.log flow/fte_top/abstract.tcl > /dev/null \
 	  || { rm -f $(HANDOFF_GRADE_TOP_VIEWS); tail -20 $(HANDOFF_GRADE_TOP)/abstract_$$corner.log; exit 1; }; \
 	done
 

@@ -1,18 +1,18 @@
 # The 1.2 GHz speed grade (the Jerboa-FTE plan, Speed grade at 1.2 GHz): the
 # shard is the frozen RTL with the late change applied as eco/ applies it,
 # synthesized against the grade's clock and laid out afresh with release 1.0's
-# stage scripts under the grade's setup (flow/fte_shard_1g2); the top is the
-# frozen top around the grade's shard views (flow/fte_top_1g2). Every setting
-# of the grade lives in these files and in the grade's constraints.
+# stage scripts under the grade's setup (flow/fte_shard_1g2/setup.tcl); the top
+# is the frozen top around the grade's shard views (flow/fte_top_1g2/setup.tcl).
+# Every setting of the grade lives in these files and in the grade's constraints.
 
 GRADE_SHARD = fte_shard_1g2
 GRADE_SHARD_BUILD = $(BUILD)/$(GRADE_SHARD)
 GRADE_SHARD_SDC = constraints/fte_shard_1g2.func.sdc
 fte_shard_1g2_FILES = $(ECO_FILES)
 fte_shard_1g2_SETTINGS = $(fte_shard_SETTINGS)
+fte_shard_1g2_STAGES = flow/fte_shard
 # the release scripts that the grade's stages run
-GRADE_SHARD_SCRIPTS = $(wildcard flow/fte_shard/*.tcl) $(wildcard flow/fte_shard_1g2/*.tcl) flow/grade/stage.tcl \
-  flow/grade/libraries.tcl $(GRADE_SHARD_SDC)
+GRADE_SHARD_SCRIPTS = $(wildcard flow/fte_shard/*.tcl) flow/fte_shard_1g2/setup.tcl $(GRADE_SHARD_SDC)
 
 # synthesis of the patched shard against the grade's clock
 $(GRADE_SHARD_BUILD)/1_synth.sha: STAMP_FILES = $(ECO_FILES) $(SYNTH_SCRIPT) $(GRADE_SHARD_SDC) tools/tools.mk
@@ -43,8 +43,9 @@ $(GRADE_SHARD_BUILD)/views.sha: FORCE | $(GRADE_SHARD_BUILD)/6_final.odb
 	$(write_stamp)
 $(GRADE_SHARD_VIEWS) &: $(GRADE_SHARD_BUILD)/views.sha
 	for corner in slow typical fast; do \
-	  BUILD_DIR=$(GRADE_SHARD_BUILD) ABSTRACT_SOURCE=6_final ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(GRADE_SHARD_BUILD) \
-	  $(PNR_RUN) -log $(GRADE_SHARD_BUILD)/abstract_$$corner.log flow/fte_shard_1g2/abstract.tcl > /dev/null \
+	  FLOW_SETUP=flow/fte_shard_1g2/setup.tcl BUILD_DIR=$(GRADE_SHARD_BUILD) ABSTRACT_SOURCE=6_final \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(GRADE_SHARD_BUILD) \
+	  $(PNR_RUN) -log $(GRADE_SHARD_BUILD)/abstract_$$corner.log flow/fte_shard/abstract.tcl > /dev/null \
 	  || { rm -f $(GRADE_SHARD_VIEWS); tail -30 $(GRADE_SHARD_BUILD)/abstract_$$corner.log; exit 1; }; \
 	done
 
@@ -62,8 +63,8 @@ fte_shard_1g2-abstract: $(GRADE_SHARD_VIEWS)
 GRADE_TOP_BUILD = $(BUILD)/fte_top_1g2
 GRADE_TOP_SDC = constraints/fte_top_1g2.func.sdc
 fte_top_1g2_SETTINGS =
-GRADE_TOP_SCRIPTS = $(wildcard flow/fte_top/*.tcl) $(wildcard flow/fte_top_1g2/*.tcl) flow/grade/stage.tcl \
-  flow/grade/libraries.tcl $(GRADE_TOP_SDC)
+fte_top_1g2_STAGES = flow/fte_top
+GRADE_TOP_SCRIPTS = $(wildcard flow/fte_top/*.tcl) flow/fte_top_1g2/setup.tcl $(GRADE_TOP_SDC)
 
 $(GRADE_TOP_BUILD)/1_synth.sha: STAMP_FILES = $(TOP_FILES) $(SYNTH_SCRIPT) $(GRADE_TOP_SDC) tools/tools.mk \
   $(GRADE_SHARD_BUILD)/fte_shard_slow.lib
@@ -105,9 +106,10 @@ $(GRADE_TOP_BUILD)/6_final.gds: $(GRADE_TOP_BUILD)/6_final.odb $(GRADE_SHARD_BUI
 	  $(GRADE_TOP_LEFS:%=--lef %) $(GRADE_TOP_GDS_FILES:%=--gds %) --top fte_top --allow-empty 'fakeram*' \
 	  --output $@ > $(GRADE_TOP_BUILD)/gds_merge.log 2>&1 || { rm -f $@; tail -20 $(GRADE_TOP_BUILD)/gds_merge.log; exit 1; }
 
-$(GRADE_TOP_BUILD)/%.png: $(GRADE_TOP_BUILD)/%.odb flow/fte_top/picture.tcl flow/fte_top_1g2/picture.tcl
-	PICTURE_DEF=$(GRADE_TOP_BUILD)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen SHARD_VIEWS=$(GRADE_SHARD_BUILD) \
-	$(OPENROAD_RUN) -log $(GRADE_TOP_BUILD)/$*.picture.log flow/fte_top_1g2/picture.tcl > /dev/null
+$(GRADE_TOP_BUILD)/%.png: $(GRADE_TOP_BUILD)/%.odb flow/fte_top/picture.tcl flow/fte_top_1g2/setup.tcl
+	FLOW_SETUP=flow/fte_top_1g2/setup.tcl BUILD_DIR=$(GRADE_TOP_BUILD) PICTURE_DEF=$(GRADE_TOP_BUILD)/$*.def \
+	PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen SHARD_VIEWS=$(GRADE_SHARD_BUILD) \
+	$(OPENROAD_RUN) -log $(GRADE_TOP_BUILD)/$*.picture.log flow/fte_top/picture.tcl > /dev/null
 
 .PHONY: fte_top_1g2-synth fte_top_1g2-floorplan fte_top_1g2-place fte_top_1g2-cts fte_top_1g2-route \
   fte_top_1g2-final fte_top_1g2-gds

@@ -73,7 +73,7 @@ endif
 
 # layout picture
 $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb flow/fte_top/picture.tcl
-	PICTURE_DEF=$(TOP_BUILD)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	BUILD_DIR=$(TOP_BUILD) PICTURE_DEF=$(TOP_BUILD)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD_RUN) -log $(TOP_BUILD)/$*.picture.log flow/fte_top/picture.tcl > /dev/null
 
 # merged GDS

@@ -1,4 +1,4 @@
-source flow/fte_shard/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/fte_shard/setup.tcl"}]
 
 # the routed shard when it exists, else the stage that the caller names
 if {[file exists $build_dir/6_final.odb]} {
@@ -17,7 +17,7 @@ read_db $build_dir/$source_stage.odb
 set platform $::env(PLATFORM_DIR)
 set tag [dict get {slow SS typical TT fast FF} $corner]
 define_corners $corner
-foreach vt {LVT RVT} {
+foreach vt $timing_vts {
   foreach name [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
                   OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
                   SEQ_${vt}_${tag}_nldm_220123.lib] {

@@ -1,4 +1,4 @@
-source flow/fte_shard/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/fte_shard/setup.tcl"}]
 source flow/lib/checks.tcl
 load_stage 3_place
 set_routing_layers -signal M2-M6 -clock M4-M6

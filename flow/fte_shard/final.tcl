@@ -1,4 +1,4 @@
-source flow/fte_shard/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/fte_shard/setup.tcl"}]
 source flow/lib/checks.tcl
 set ::clock_tree_built 1
 load_stage 5_route
@@ -20,15 +20,16 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/6_final.v
 # layout in the platform and stay empty, as black boxes.
 set platform $::env(PLATFORM_DIR)
 set lef_arguments [list --lef $platform/lef/asap7_tech_1x_201209.lef]
-foreach vt {R L} {
+set gds_arguments {}
+foreach vt $layout_vts {
   lappend lef_arguments --lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  lappend gds_arguments --gds $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
 foreach master $macro_masters {
   lappend lef_arguments --lef $platform/lef/$master.lef
 }
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-exec $python flow/gds_merge.py --def $build_dir/6_final.def {*}$lef_arguments \
-  --gds $platform/gds/asap7sc7p5t_28_R_220121a.gds --gds $platform/gds/asap7sc7p5t_28_L_220121a.gds \
+exec $python flow/gds_merge.py --def $build_dir/6_final.def {*}$lef_arguments {*}$gds_arguments \
   --tech $platform/KLayout/asap7.lyt --top $block --allow-empty fakeram* \
   --output $build_dir/6_final.gds >@ stdout 2>@ stderr
 

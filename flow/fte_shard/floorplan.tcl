@@ -1,4 +1,4 @@
-source flow/fte_shard/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/fte_shard/setup.tcl"}]
 
 read_libraries
 read_verilog $build_dir/1_synth.v

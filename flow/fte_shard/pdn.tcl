@@ -1,4 +1,4 @@
-source flow/fte_shard/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/fte_shard/setup.tcl"}]
 load_stage 2_1_floorplan
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -1,5 +1,6 @@
-source flow/fte_shard/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/fte_shard/setup.tcl"}]
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 source flow/lib/checks.tcl
 load_stage 2_3_scan
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -7,6 +8,7 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # first placement, then chains stitched by place
 global_placement -timing_driven -density $place_density -random_seed 1
 stitch_scan_chains $scan_inputs $scan_outputs $scan_strip_height
+hold_spares
 global_connect
 estimate_parasitics -placement
 

@@ -1,4 +1,4 @@
-source flow/fte_shard/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/fte_shard/setup.tcl"}]
 source flow/lib/checks.tcl
 set ::clock_tree_built 1
 load_stage 4_cts
@@ -16,7 +16,7 @@ puts "global route: wns [format %.1f [sta::worst_slack -max]] hold [format %.1f 
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -47,7 +47,7 @@ if {$violations} {
 
 # fill
 # Plain fillers only: decap cells placed after routing can break spacing to wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $fillers
 global_connect
 check_placement
 

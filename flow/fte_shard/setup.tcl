@@ -25,8 +25,19 @@ set scan_inputs {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_outputs {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 set scan_strip_height 4.32
 
+# spare cells: a cluster at each site {x y} (um), none in release 1.0
+set spare_sites {}
+set spare_cells {}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_flop SDFHx1_ASAP7_75t_R
+
 # placement
 set place_density 0.6
+
+# route: hold repaired on global routes to this margin (ps), then fill
+set route_hold_margin 8
+set filler_names {FILLER FILLERxp5}
+set fillers [cell_names $filler_names $layout_vts]
 
 # clock tree
 # the SRAMs' own clock buffers are fed this many levels above the nearest leaf

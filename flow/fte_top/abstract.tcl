@@ -1,4 +1,4 @@
-source flow/fte_top/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/fte_top/setup.tcl"}]
 
 set corner $::env(ABSTRACT_CORNER)
 set abstract_dir $::env(ABSTRACT_DIR)
@@ -11,7 +11,7 @@ read_db $build_dir/6_final.odb
 set platform $::env(PLATFORM_DIR)
 set tag [dict get {slow SS typical TT fast FF} $corner]
 define_corners $corner
-foreach vt {LVT RVT} {
+foreach vt $timing_vts {
   foreach name [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
                   OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
                   SEQ_${vt}_${tag}_nldm_220123.lib] {

@@ -1,6 +1,9 @@
-source flow/fte_top/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/fte_top/setup.tcl"}]
 source flow/lib/scan.tcl
 load_top_stage 3_place
+if {$hold_chain_tails} {
+  unset_dont_touch [get_cells scan_out_buffer*]
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # trees

@@ -1,4 +1,4 @@
-source flow/fte_top/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/fte_top/setup.tcl"}]
 load_top_stage 5_route
 
 # parasitics

@@ -1,4 +1,4 @@
-source flow/fte_top/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/fte_top/setup.tcl"}]
 load_top_stage 2_1_floorplan
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -69,7 +69,7 @@ set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
 set first_x [expr {fmod($die_width / 2, $bump_pitch)}]
 set first_y [expr {fmod($die_height / 2, $bump_pitch)}]
-set sources [open signoff/fte_top.power.toml w]
+set sources [open $bump_list w]
 puts $sources "# written by flow/fte_top/pdn.tcl, the power grid stage of the top"
 puts $sources {[power]}
 foreach {net offset volts} {VDD 0.0 0.63 VSS 0.5 0.0} {

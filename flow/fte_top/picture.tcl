@@ -1,6 +1,7 @@
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/fte_top/setup.tcl"}]
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L} {
+foreach vt $layout_vts {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $::env(SHARD_VIEWS)/fte_shard.lef

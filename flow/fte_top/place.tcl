@@ -1,4 +1,4 @@
-source flow/fte_top/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/fte_top/setup.tcl"}]
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 load_top_stage 2_3_scan
@@ -46,6 +46,10 @@ dict for {clock ports} $scan_chains {
 }
 global_connect
 estimate_parasitics -placement
+
+if {$hold_chain_tails} {
+  set_dont_touch [get_cells scan_out_buffer*]
+}
 
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R

@@ -1,4 +1,4 @@
-source flow/fte_top/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/fte_top/setup.tcl"}]
 load_top_stage 4_cts
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -11,12 +11,6 @@ detailed_placement
 check_placement
 
 # filler before the wires, since decap placed after them can break spacing
-set fillers {}
-foreach vt {R L} {
-  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${name}_ASAP7_75t_$vt
-  }
-}
 filler_placement $fillers
 global_connect
 global_route

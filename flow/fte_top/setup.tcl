@@ -35,5 +35,14 @@ set scan_chains {
 }
 set scan_strip_height 4.32
 
+# bump list for sign-off, written by the power grid stage
+set bump_list signoff/fte_top.power.toml
+
 # placement
 set place_density 0.55
+# buffers at the chain tails held from placement to the tree
+set hold_chain_tails 0
+
+# fill and decap, before detailed routing
+set filler_names {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+set fillers [cell_names $filler_names $layout_vts]

@@ -1,6 +1,18 @@
 # The top of the 1.2 GHz grade: release 1.0's setup with the grade's
-# constraints and the kit's SLVT cells beside LVT and RVT.
+# constraints and the kit's SLVT cells beside LVT and RVT. Release 1.0's stage
+# scripts read it through FLOW_SETUP.
 source flow/fte_top/setup.tcl
-source flow/grade/libraries.tcl
 
 set sdc_file constraints/fte_top_1g2.func.sdc
+set layout_vts {R L SL}
+set timing_vts {LVT RVT SLVT}
+set fillers [cell_names $filler_names $layout_vts]
+
+# At the grade's clock, setup repair removed the buffers at two chain tails,
+# which the clock stage needs to find each chain's end, so they are held
+# through placement and freed for the tree's reordering.
+set hold_chain_tails 1
+
+# The grade keeps release 1.0's power grid: its bump list goes into the build,
+# where make compares it with release 1.0's committed one.
+set bump_list $build_dir/fte_top.power.toml

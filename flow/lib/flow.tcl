@@ -1,3 +1,20 @@
+# the cells' threshold voltages: layout views (LEF, GDS) and timing views
+# (Liberty); a configuration's setup may add to them
+set layout_vts {R L}
+set timing_vts {LVT RVT}
+
+# cell_names NAMES VTS: each name in the kit's spelling for each threshold
+# voltage, voltage by voltage
+proc cell_names {names vts} {
+  set cells {}
+  foreach vt $vts {
+    foreach name $names {
+      lappend cells ${name}_ASAP7_75t_$vt
+    }
+  }
+  return $cells
+}
+
 proc read_libraries {} {
   read_lefs
   read_liberties
@@ -6,7 +23,7 @@ proc read_libraries {} {
 proc read_lefs {} {
   set platform $::env(PLATFORM_DIR)
   read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {R L} {
+  foreach vt $::layout_vts {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   foreach master $::macro_masters {
@@ -18,7 +35,7 @@ proc read_liberties {} {
   set platform $::env(PLATFORM_DIR)
   define_corners slow fast
   foreach {corner tag} {slow SS fast FF} {
-    foreach vt {LVT RVT} {
+    foreach vt $::timing_vts {
       foreach name [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
                       OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
                       SEQ_${vt}_${tag}_nldm_220123.lib] {

@@ -1,3 +1,0 @@
-# release 1.0's place stage of the shard, with the grade's setup
-source flow/grade/stage.tcl
-run_release_stage flow/fte_shard/place.tcl

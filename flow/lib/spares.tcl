@@ -1,0 +1,151 @@
+# Spare cells: clusters of unused gates and a scan flip-flop, placed and fixed
+# before global placement (the Jerboa-FTE plan, Spare cells and a metal-only
+# late change).
+#
+# Each cluster is named spare_<k>_* and stands on the rows nearest its site,
+# its cells side by side from the site's west end, the tie cell first. Every
+# input of a spare gate is on the cluster's tie-low net and every gate output
+# is open. The spare flip-flop is a scan flip-flop like the others: clock on
+# the clock port's net (the tree takes it as a sink), scan enable on the scan
+# enable port, scan input and output left to the chain stitching, and only its
+# data input on the tie net. Once the chains are stitched, hold_spares holds
+# the cells and tie nets (dont_touch), so that repair keeps them as they are.
+
+# the free sites of a row as {start end} pairs in database units, taps and
+# cells already placed aside
+proc spare_row_gaps {row} {
+  set box [$row getBBox]
+  set gaps [list [list [$box xMin] [$box xMax]]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced]} continue
+    set cell [$inst getBBox]
+    if {[$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} continue
+    set next {}
+    foreach gap $gaps {
+      lassign $gap start end
+      if {[$cell xMax] <= $start || [$cell xMin] >= $end} {
+        lappend next $gap
+        continue
+      }
+      if {[$cell xMin] > $start} {
+        lappend next [list $start [$cell xMin]]
+      }
+      if {[$cell xMax] < $end} {
+        lappend next [list [$cell xMax] $end]
+      }
+    }
+    set gaps $next
+  }
+  return $gaps
+}
+
+# the rows ordered by distance from y (database units)
+proc spare_rows_near {y} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    lappend rows [list $row [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+  }
+  lmap item [lsort -integer -index 1 $rows] {lindex $item 0}
+}
+
+# places INST at the first free site at or east of x on the rows nearest y,
+# within reach (database units) of x
+proc spare_place {inst x y reach} {
+  set width [[$inst getMaster] getWidth]
+  foreach row [spare_rows_near $y] {
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    foreach gap [spare_row_gaps $row] {
+      lassign $gap start end
+      set left [expr {max($start, $x)}]
+      set left [expr {$origin + int(ceil(double($left - $origin) / $site)) * $site}]
+      if {$left + $width <= $end && $left - $x <= $reach} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $left [lindex [$row getOrigin] 1]
+        $inst setPlacementStatus FIRM
+        return
+      }
+    }
+  }
+  error "spares: no free site for [$inst getName] within [microns $reach] um of [microns $x] [microns $y]"
+}
+
+# insert_spares SITES CELLS TIE FLOP CLOCK ENABLE: a cluster at each {x y} of
+# SITES (um); CELLS lists the gates' masters, TIE the tie-low master and FLOP
+# the scan flip-flop's; CLOCK and ENABLE are port names
+proc insert_spares {sites cells tie flop clock enable} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set clock_net [port_net $clock]
+  set enable_net [port_net $enable]
+  set reach [dbu 12.0]
+  set count 0
+  set cluster 0
+  foreach site $sites {
+    lassign $site x y
+    set x [dbu $x]
+    set y [dbu $y]
+    set prefix spare_$cluster
+
+    set tie_inst [odb::dbInst_create $block [$db findMaster $tie] ${prefix}_tie]
+    set tie_net [odb::dbNet_create $block ${prefix}_tie_lo]
+    [$tie_inst findITerm L] connect $tie_net
+    spare_place $tie_inst $x $y $reach
+    set members [list $tie_inst]
+
+    set index 0
+    foreach master_name [concat $cells [list $flop]] {
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "spares: no master $master_name"
+      }
+      set inst [odb::dbInst_create $block $master ${prefix}_$index]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
+        set pin [$mterm getName]
+        if {$master_name eq $flop} {
+          switch $pin {
+            CLK {$iterm connect $clock_net}
+            SE {$iterm connect $enable_net}
+            SI {}
+            default {$iterm connect $tie_net}
+          }
+        } else {
+          $iterm connect $tie_net
+        }
+      }
+      spare_place $inst $x $y $reach
+      lappend members $inst
+      incr index
+    }
+
+    incr count [llength $members]
+    lassign [$tie_inst getLocation] px py
+    puts "spares: cluster $cluster of [llength $members] cells at [format %.3f [microns $px]] [format %.3f [microns $py]]"
+    incr cluster
+  }
+  puts "spares: $count cells in $cluster clusters"
+  return $count
+}
+
+# holds every spare cell and tie net, found by name
+proc hold_spares {} {
+  set block [ord::get_db_block]
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr cells
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match spare_*_tie_lo [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  if {$cells} {
+    puts "spares: $cells cells held"
+  }
+}
