@@ -122,3 +122,17 @@ $(ECO_TOP_BUILD)/6_final.gds: $(ECO_TOP_BUILD)/6_final.def $(ECO_BUILD)/6_final.
 	  $(ECO_TOP_LEFS:%=--lef %) $(ECO_TOP_GDS_FILES:%=--gds %) --top fte_top --allow-empty 'fakeram*' \
 	  --output $@ > $(ECO_TOP_BUILD)/gds_merge.log 2>&1 || { rm -f $@; tail -20 $(ECO_TOP_BUILD)/gds_merge.log; exit 1; }
 eco-top: $(ECO_TOP_BUILD)/6_final.gds
+
+# the metal-only late change's own count (design review E3): the instances
+# with any changed pin connection between the spare base's routed DEF and the
+# change's, taps and fill aside, at most 3% of the base's instances; an
+# instance added, removed or resized fails it too
+SPARE_COUNT_BASE = $(BUILD)/fte_shard_spare
+SPARE_COUNT_CHANGE = $(BUILD)/fte_shard_spare_eco
+
+.PHONY: eco-spare-count
+eco-spare-count: $(SPARE_COUNT_BASE)/6_final.def $(SPARE_COUNT_CHANGE)/6_final.def eco/connection_count.py
+	@mkdir -p $(SPARE_COUNT_CHANGE)
+	$(PYTHON) eco/connection_count.py $(SPARE_COUNT_BASE)/6_final.def $(SPARE_COUNT_CHANGE)/6_final.def \
+	  > $(SPARE_COUNT_CHANGE)/connection_count.txt 2>&1 || { cat $(SPARE_COUNT_CHANGE)/connection_count.txt; exit 1; }
+	@cat $(SPARE_COUNT_CHANGE)/connection_count.txt

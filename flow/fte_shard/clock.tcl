@@ -1,5 +1,6 @@
 source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/fte_shard/setup.tcl"}]
 source flow/lib/checks.tcl
+source flow/lib/spares.tcl
 load_stage 3_place
 set_routing_layers -signal M2-M6 -clock M4-M6
 estimate_parasitics -placement
@@ -16,6 +17,7 @@ foreach inst [block_instances $macro_masters] {
 }
 
 # tree
+set spare_clocks [detach_spare_clocks]
 clock_tree_synthesis {*}$::env(SHARD_CTS_ARGS) \
   -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
   -sink_clustering_buffer BUFx12f_ASAP7_75t_L
@@ -94,6 +96,7 @@ foreach pin $sram_clocks {
   puts "clock: [$macro getName] by [$buffer getName] from [$source getName], $level levels above leaf [$best getName]"
   incr count
 }
+attach_spare_clocks $spare_clocks $free_nets
 global_connect
 detailed_placement
 

@@ -10,6 +10,9 @@
 # enable port, scan input and output left to the chain stitching, and only its
 # data input on the tie net. Once the chains are stitched, hold_spares holds
 # the cells and tie nets (dont_touch), so that repair keeps them as they are.
+# The spare flip-flops leave the clock net while the tree is built and then
+# join the leaf nearest each: as sinks of their own they changed the tree's
+# clustering, which took 480 more hold buffers.
 
 # the free sites of a row as {start end} pairs in database units, taps and
 # cells already placed aside
@@ -147,5 +150,51 @@ proc hold_spares {} {
   }
   if {$cells} {
     puts "spares: $cells cells held"
+  }
+}
+
+# the spare flip-flops' clock pins, taken off the clock net before the tree
+proc detach_spare_clocks {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    $inst setDoNotTouch 0
+    $pin disconnect
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# each pin onto the nearest of NETS that clocks flip-flops, by its driver
+proc attach_spare_clocks {pins nets} {
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    set best {}
+    set best_distance inf
+    foreach net $nets {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set clocks_registers 0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} {
+          set clocks_registers 1
+          break
+        }
+      }
+      if {!$clocks_registers} continue
+      set box [[$driver getInst] getBBox]
+      set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "spares: no leaf for [[$pin getInst] getName]"
+    }
+    $pin connect $best
+    [$pin getInst] setDoNotTouch 1
+    puts "spares: [[$pin getInst] getName] clocked from [$best getName], [format %.1f [microns $best_distance]] um from its driver"
   }
 }
