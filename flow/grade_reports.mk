@@ -8,6 +8,9 @@
 # make grade-macro-paths   paths through the SRAM macros of a routed shard under
 #                          a macro derate, setup at SS and hold at FF
 #                          (flow/grade/macro_paths.tcl)
+# make grade-sram-inputs   slack at the SRAM macros' inputs of three routed shards
+#                          with the macros' setup time scaled by the grade's late
+#                          macro derate, an estimate (flow/grade/sram_inputs.tcl)
 #
 # Another build is read with GRADE_CROSSINGS_BUILD or GRADE_MACRO_BUILD; a
 # build that must stay as it is needs GRADE_REPORTS outside it.
@@ -85,10 +88,53 @@ grade-path-classes:
 	done
 
 # release 1.0's shard under the grade's macro derate, an estimate, beside the grade's own
-grade_derate = $(shell sed -n 's/^set_timing_derate -$(1) \([0-9.]*\) -cell_delay \[get_lib_cells \*\/fakeram\*\]$$/\1/p' constraints/fte_shard_1g2.func.sdc)
+GRADE_DERATE_SDC = constraints/fte_shard_1g2.func.sdc
+grade_derate = $(shell sed -n 's/^set_timing_derate -$(1) \([0-9.]*\) -cell_delay \[get_lib_cells \*\/fakeram\*\]$$/\1/p' $(GRADE_DERATE_SDC))
 
 .PHONY: grade-macro-estimate
 grade-macro-estimate:
 	$(MAKE) --no-print-directory grade-macro-paths GRADE_MACRO_BUILD=$(BUILD)/fte_shard GRADE_MACRO_SDC=constraints/fte_shard.func.sdc \
 	  GRADE_MACRO_LATE=$(call grade_derate,late) GRADE_MACRO_EARLY=$(call grade_derate,early) GRADE_MACRO_LABEL=release_1.0
 	$(MAKE) --no-print-directory grade-macro-paths
+	$(MAKE) --no-print-directory grade-sram-inputs
+
+# SRAM inputs: label, routed shard and constraints of each row
+GRADE_SRAM_SHARDS ?= release_1.0:$(BUILD)/fte_shard:constraints/fte_shard.func.sdc \
+  fte_shard_1g2:$(BUILD)/fte_shard_1g2:constraints/fte_shard_1g2.func.sdc \
+  fte_shard_spare:$(BUILD)/fte_shard_spare:constraints/fte_shard.func.sdc
+GRADE_SRAM_REPORT = $(GRADE_REPORTS)/sram_inputs.txt
+
+# A shard whose files are missing, or whose session stops or leaves out its
+# lines, gets a FAIL line in the report and fails the target after the other
+# shards are reported.
+.PHONY: grade-sram-inputs
+grade-sram-inputs: private CHECK_THREADS = $(GRADE_REPORT_THREADS)
+grade-sram-inputs:
+	@mkdir -p $(GRADE_REPORTS)
+	@ratio='$(call grade_derate,late)'; report=$(GRADE_SRAM_REPORT); status=0; rows=0; \
+	if [ -z "$$ratio" ]; then \
+	  echo "grade-sram-inputs: FAIL, no late macro derate in $(GRADE_DERATE_SDC)" | tee $$report; exit 1; \
+	fi; \
+	echo "sram_inputs: ESTIMATES, no constraints changed: the SRAM macros' setup time scaled by $$ratio, the late macro derate read from $(GRADE_DERATE_SDC) (set_timing_derate -late $$ratio -cell_delay [get_lib_cells */fakeram*]), setup at SS; hold at FF with the macros' Liberty hold time, unscaled; each row names its build folder and constraints" \
+	  | tee $$report; \
+	for shard in $(GRADE_SRAM_SHARDS); do \
+	  label=$${shard%%:*}; rest=$${shard#*:}; dir=$${rest%%:*}; sdc=$${rest#*:}; \
+	  for corner in slow fast; do \
+	    row=$$(case $$corner in slow) echo "SS setup";; fast) echo "FF hold";; esac); \
+	    log=$(GRADE_REPORTS)/sram_inputs.$$label.$$corner.log; \
+	    rm -f $$log $(GRADE_REPORTS)/sram_inputs.$$label.$$corner.tsv; \
+	    SRAM_BUILD=$$dir SRAM_SDC=$$sdc SRAM_CORNER=$$corner SRAM_RATIO=$$ratio SRAM_LABEL=$$label \
+	    SRAM_OUT=$(GRADE_REPORTS) $(CHECK_PNR_RUN) -log $$log flow/grade/sram_inputs.tcl > /dev/null 2>&1; \
+	    code=$$?; \
+	    if [ $$code -eq 0 ] && [ "$$(grep -s -c "^sram_inputs: $$label $$row: " $$log)" = 1 ] \
+	       && [ "$$(grep -s -c "^sram_inputs: $$label .* check at " $$log)" = 1 ]; then \
+	      grep "^sram_inputs: " $$log | tee -a $$report; rows=$$((rows + 1)); \
+	    else \
+	      echo "sram_inputs: $$label $$row: FAIL ($$(grep -s -m 1 "^Error" $$log || echo "exit $$code, no row")), $$dir, log $$log" | tee -a $$report; \
+	      status=1; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ] || [ $$rows -ne $$((2 * $(words $(GRADE_SRAM_SHARDS)))) ]; then \
+	  echo "grade-sram-inputs: FAIL, $$rows of $$((2 * $(words $(GRADE_SRAM_SHARDS)))) rows, report $$report"; exit 1; \
+	fi
