@@ -9,13 +9,18 @@ PYTHON ?= python3
 -include flow/grade.mk
 -include flow/grade_checks.mk
 -include flow/grade_reports.mk
+-include flow/spare.mk
+-include flow/spare_top.mk
+-include flow/spare_checks.mk
+-include flow/handoff_spare.mk
 -include flow/release.mk
 
 .PHONY: help cases model-selftest model lock ci signoff handoff
 
 help:
 	@echo "make ci         checks that run on every landing"
-	@echo "make signoff    every level of both grades from a clean checkout to GDS, then sign-off"
+	@echo "make signoff    every configuration from a clean checkout to GDS, then sign-off and the own checks"
+	@echo "make signoff-spare  the spare-cell base, its metal-only change and the tops around them"
 	@echo "make model      Murphi models of the shard pipeline and mover"
 	@echo "make cases      regenerate tests/cases from the reference model"
 
@@ -49,6 +54,8 @@ ci: model-selftest
 	$(MAKE) eco-rtl fte_shard_1g2-place
 	signoff run signoff/fte_shard_1g2.toml --only lock,bench --out $(CI_OUT)/fte_shard_1g2 -j $(CI_JOBS)
 	signoff run signoff/fte_shard_1g2.toml --early build/fte_shard_1g2/3_place.def --out $(CI_OUT)/fte_shard_1g2.early -j $(CI_JOBS)
+	$(MAKE) fte_shard_spare-place
+	signoff run signoff/fte_shard_spare.toml --early build/fte_shard_spare/3_place.def --out $(CI_OUT)/fte_shard_spare.early -j $(CI_JOBS)
 
 # every level from a clean checkout to GDS, then sign-off and the own checks;
 # a failing step is reported and the rest still runs
@@ -73,8 +80,31 @@ signoff:
 	FLAT_TOP_BLOCK=fte_top_eco FLAT_SHARD_BLOCK=fte_shard_eco \
 	  $(MAKE) check-flat-timing FLAT_OUT=build/checks/flat_timing_eco || status=1; \
 	$(MAKE) grade-own-checks || status=1; \
+	$(MAKE) spare-flows || status=1; \
+	$(call spare_signoff_runs) \
+	$(MAKE) spare-own-checks || status=1; \
 	$(MAKE) grade-macro-estimate grade-path-classes || status=1; \
 	$(MAKE) grade-path-classes GRADE_PATH_LEVEL=fte_top || status=1; \
+	exit $$status
+
+# the spare-cell base, its metal-only late change and the top around each
+# (the Jerboa-FTE plan, Spare cells and a metal-only late change)
+SPARE_CONFIGURATIONS = fte_shard_spare fte_shard_spare_eco fte_top_spare fte_top_spare_eco
+define spare_signoff_runs
+for configuration in $(SPARE_CONFIGURATIONS); do \
+	  signoff run signoff/$$configuration.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	done;
+endef
+
+.PHONY: spare-flows signoff-spare
+spare-flows:
+	$(MAKE) fte_shard_spare-final fte_shard_spare-abstract spare-eco fte_top_spare fte_top_spare_eco
+
+signoff-spare:
+	status=0; \
+	$(MAKE) spare-flows || status=1; \
+	$(call spare_signoff_runs) \
+	$(MAKE) spare-own-checks || status=1; \
 	exit $$status
 
 # hand-off views of both levels, frozen and after the ECO
@@ -139,8 +169,10 @@ handoff: $(HANDOFF)/fte_top/fte_top.lef
 	$(PYTHON) flow/pin_order.py --def build/fte_shard/6_final.def --output $(HANDOFF)/fte_shard/pin_order.txt
 	$(PYTHON) flow/pin_order.py --def build/fte_top/6_final.def --output $(HANDOFF)/fte_top/pin_order.txt
 	$(MAKE) handoff-sdc
+	$(MAKE) handoff-spare
 	$(MAKE) check-handoff HANDOFF_DIR=$(HANDOFF)
 	$(PYTHON_EXE) flow/handoff/manifest.py --handoff $(HANDOFF) --output $(HANDOFF)/MANIFEST.txt \
 	  --report fte_shard=build/signoff/fte_shard/report.json --report fte_top=build/signoff/fte_top/report.json \
-	  --report fte_shard_1g2=build/signoff/fte_shard_1g2/report.json --report fte_top_1g2=build/signoff/fte_top_1g2/report.json
+	  --report fte_shard_1g2=build/signoff/fte_shard_1g2/report.json --report fte_top_1g2=build/signoff/fte_top_1g2/report.json \
+  $(foreach level,fte_shard_spare fte_shard_spare_eco fte_top_spare fte_top_spare_eco,--report $(level)=build/signoff/$(level)/report.json)
 	@ls -R $(HANDOFF)

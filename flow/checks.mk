@@ -224,3 +224,24 @@ test-own-checks:
 	@status=0; $(PYTHON) flow/grade/macro_derate.py --platform $(PLATFORM_DIR) --check $(CASES)/macro_derate_release.sdc \
 	  > $(CASES_OUT)/macro_derate.log 2>&1 || status=$$?; \
 	  $(call expect_check_failure,$(CASES_OUT)/macro_derate.log,not.derived.from.the.kit derived.derate.missing)
+	@rm -f $(CASES_OUT)/connection_count*.log; $(PYTHON) $(CASES)/connection_count_defs.py --output $(CASES_OUT)/connection_count > /dev/null && \
+	  $(PYTHON) eco/connection_count.py $(CASES_OUT)/connection_count/base.def $(CASES_OUT)/connection_count/good.def \
+	  > $(CASES_OUT)/connection_count_good.log 2>&1 && \
+	  grep -q "^connection_count: PASS 2 of 80 instances" $(CASES_OUT)/connection_count_good.log && \
+	  echo "passed as expected: $(CASES_OUT)/connection_count_good.log" || \
+	  { tail -5 $(CASES_OUT)/connection_count_good.log; echo "expected a pass: $(CASES_OUT)/connection_count_good.log"; exit 1; }
+	@status=0; $(PYTHON) eco/connection_count.py $(CASES_OUT)/connection_count/base.def $(CASES_OUT)/connection_count/bad.def \
+	  > $(CASES_OUT)/connection_count.log 2>&1 || status=$$?; \
+	  $(call expect_check_failure,$(CASES_OUT)/connection_count.log,connection_count:.FAIL.6.of.80 above.3%.=.2)
+	@status=0; $(PYTHON) eco/connection_count.py $(CASES_OUT)/connection_count/base.def $(CASES_OUT)/connection_count/added.def \
+	  > $(CASES_OUT)/connection_count_added.log 2>&1 || status=$$?; \
+	  $(call expect_check_failure,$(CASES_OUT)/connection_count_added.log,connection_count:.FAIL.2.of.80 1.in.the.change.only)
+	@status=0; $(PYTHON) flow/checks/targets.py --shard-def $(CASES)/targets_spare_band.def --top-def $(CASES)/targets_fte_top.def \
+	  --shard-report $(CASES)/ir_fte_shard.json --top-report $(CASES)/ir_fte_top.json --interface doc/interface.rst \
+	  $(addprefix --lef ,$(PLATFORM_LEFS)) --only utilization --utilization-band 53.5 54.5 \
+	  > $(CASES_OUT)/targets_spare_band.log 2>&1 || status=$$?; \
+	  $(call expect_check_failure,$(CASES_OUT)/targets_spare_band.log,FAIL.utilization lies.outside)
+	@status=0; $(MAKE) --no-print-directory grade-sram-inputs GRADE_REPORTS=$(CASES_OUT)/sram_inputs \
+	  GRADE_SRAM_SHARDS=missing:$(CASES_OUT)/sram_inputs/none:constraints/fte_shard.func.sdc \
+	  > $(CASES_OUT)/sram_inputs.log 2>&1 || status=$$?; \
+	  $(call expect_check_failure,$(CASES_OUT)/sram_inputs.log,grade-sram-inputs:.FAIL 0.of.2.rows)

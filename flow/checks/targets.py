@@ -138,7 +138,7 @@ def check_utilization(arguments, report, sizes):
     if unknown:
         raise CannotRun(f"no LEF size for {', '.join(sorted(unknown)[:5])}")
     utilization = 100 * area / core_area
-    low, high = UTILIZATION_BAND
+    low, high = arguments.utilization_band
     faults = [] if low <= utilization <= high else [f"{utilization:.1f}% lies outside {low:g} to {high:g}%"]
     report.verdict("utilization", faults, f"{utilization:.1f}% of the shard core ({area:.1f} of {core_area:.1f} um2, "
                    f"without fill), target {UTILIZATION_TARGET:g}%, band {low:g} to {high:g}%, from {design.path}")
@@ -408,7 +408,11 @@ def main():
     parser.add_argument("--interface", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--only", default="")
+    # a configuration held to a band of its own, such as the spare-cell base
+    parser.add_argument("--utilization-band", nargs=2, type=float, metavar=("LOW", "HIGH"), default=UTILIZATION_BAND)
     arguments = parser.parse_args()
+    if arguments.utilization_band[0] > arguments.utilization_band[1]:
+        parser.error("--utilization-band takes the lower bound first")
 
     report = Report()
     try:

@@ -1,17 +1,22 @@
 """The hand-off's MANIFEST.txt: what each file is, the SRAM cells that its GDS
 files leave empty and where they stand, how sign-off's DRC and LVS took them,
-quoted from the sign-off reports, and which views of the 1.2 GHz grade equal
-release 1.0's.
+quoted from the sign-off reports, and which views of the 1.2 GHz grade and of
+the spare-cell configurations equal release 1.0's, with the spare levels' mean
+clock insertion delays beside release 1.0's.
 
 The empty cells and their placements are read from the GDS files themselves,
 and a sign-off report is quoted only where its inputs name the same GDS (by
 sha256) that the hand-off holds. A view of the grade that is missing fails the
-script after the listing is written. Runs with KLayout's Python module.
+script after the listing is written, and so does a spare view that is missing,
+a spare LEF, pin order or kept top netlist or SPEF that differs from release
+1.0's, or a spare level's SDC without its insertion delays. Runs with KLayout's
+Python module.
 """
 import argparse
 import hashlib
 import json
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -20,6 +25,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from compare_release import Unreadable, compare_gds  # noqa: E402
 
 DESCRIPTIONS = [
+    ("fte_top_spare*/6_final.v", "routed netlist, release 1.0's top kept as built"),
+    ("fte_top_spare*/6_final.spef", "parasitics of the routed layout, release 1.0's top kept as built"),
     ("*/6_final.gds", "layout, GDS (SRAM cells empty, see above)"),
     ("*/6_final.v", "routed netlist"),
     ("*/6_final.spef", "parasitics of the routed layout, one extraction for every corner"),
@@ -81,8 +88,8 @@ GRADE_LEVELS = {"fte_shard_1g2": "fte_shard", "fte_top_1g2": "fte_top"}
 MODE_CORNERS = [f"{mode}.{corner}" for mode in ("func", "shift") for corner in ("slow", "fast")]
 
 
-def grade_views(level, release):
-    """(grade file, release 1.0 file, kind) of each view of a grade level"""
+def level_views(level, release):
+    """(file, release 1.0 file, kind) of each view of a grade or spare level"""
     views = [(f"{release}.lef", f"{release}.lef", "lef"), ("pin_order.txt", "pin_order.txt", "pins")]
     views += [(f"{release}_{corner}.lib", f"{release}_{corner}.lib", "bytes") for corner in ("slow", "typical", "fast")]
     views += [(f"{level}.{variant}.sdc", f"{release}.{variant}.sdc", "sdc") for variant in MODE_CORNERS]
@@ -91,6 +98,34 @@ def grade_views(level, release):
     views += [("6_final.v", "6_final.v", "bytes"), ("6_final.spef", "6_final.spef", "bytes"),
               ("6_final.gds", "6_final.gds", "gds")]
     return [(f"{level}/{grade}", f"{release}/{other}", kind) for grade, other, kind in views]
+
+
+# The spare-cell shard and its metal-only change, each against release 1.0's
+# shard, and release 1.0's top kept around each. The top was routed against
+# release 1.0's shard abstract and stays as built, so the views in SPARE_KEPT
+# must equal release 1.0's.
+SPARE_LEVELS = {"fte_shard_spare": "fte_shard", "fte_shard_spare_eco": "fte_shard",
+                "fte_top_spare": "fte_top", "fte_top_spare_eco": "fte_top"}
+SPARE_KEPT = {"fte_shard": ("fte_shard.lef", "pin_order.txt"),
+              "fte_top": ("fte_top.lef", "pin_order.txt", "6_final.v", "6_final.spef")}
+LATENCY = re.compile(r"^# (\S+) mean insertion delay: (\S+) ps at SS, (\S+) ps at FF$")
+
+
+def insertion_delays(handoff, level):
+    """{clock: (SS ps, FF ps)} from the headers of a level's SDC files, which must agree"""
+    found = None
+    for variant in MODE_CORNERS:
+        path = os.path.join(handoff, level, f"{level}.{variant}.sdc")
+        delays = {}
+        for line in open(path):
+            if match := LATENCY.match(line.rstrip("\n")):
+                delays[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+        if not delays:
+            raise Unreadable(f"{level}/{level}.{variant}.sdc states no mean insertion delay")
+        if found is not None and delays != found:
+            raise Unreadable(f"{level}/{level}.{variant}.sdc states other insertion delays than {level}.{MODE_CORNERS[0]}.sdc")
+        found = delays
+    return found
 
 
 def read_lef(path):
@@ -129,7 +164,7 @@ def content_lines(path, kind):
     return [line for line in lines if line.strip()] if kind == "pins" else lines
 
 
-def compare_view(grade, release, kind):
+def compare_view(grade, release, kind, subject="the grade's GDS"):
     """(equal, text)"""
     if kind == "lef":
         grade_size, grade_pins, grade_obs = read_lef(grade)
@@ -157,7 +192,7 @@ def compare_view(grade, release, kind):
         return False, f"{len(grade_lines)} lines against {len(release_lines)} besides comments, the first to differ: {shown}"
     if kind == "gds":
         equal, text = compare_gds(release, grade)
-        return equal, text.replace("the build ends", "the grade's GDS ends")
+        return equal, text.replace("the build ends", f"{subject} ends")
     grade_bytes, release_bytes = open(grade, "rb").read(), open(release, "rb").read()
     if grade_bytes == release_bytes:
         return True, "byte for byte equal"
@@ -188,7 +223,10 @@ out = ["Jerboa-FTE hand-off", "===================", "",
        "the shard (fte_shard_eco, with its own SDC and budgets) and the top's GDS (fte_top_eco) after the",
        "late change, and of both levels of the 1.2 GHz speed grade (fte_shard_1g2, fte_top_1g2). The SDC",
        "files stand alone: the timer wrote them from the routed layouts, and each was read once with its",
-       "netlist and Liberty views in a session that took nothing from the project (checks/).", ""]
+       "netlist and Liberty views in a session that took nothing from the project (checks/).", "",
+       "The spare-cell shard (fte_shard_spare), the late change made on it in metal only",
+       "(fte_shard_spare_eco) and release 1.0's top kept around each (fte_top_spare, fte_top_spare_eco)",
+       "are compared with release 1.0 in a section of their own.", ""]
 
 out += ["SRAM macros: empty cells in every GDS", "-------------------------------------",
         "The kit has LEF and Liberty views of its SRAM models and no layout, so each GDS below holds the",
@@ -247,7 +285,7 @@ out += ["Speed grade at 1.2 GHz against release 1.0", "-------------------------
         "every other view byte for byte.", ""]
 groups = {True: [], False: [], None: []}
 for level, release in GRADE_LEVELS.items():
-    for grade, other, kind in grade_views(level, release):
+    for grade, other, kind in level_views(level, release):
         absent = [name for name, path in (("the grade's view", grade), ("release 1.0's view", other))
                   if path not in hashes]
         if absent:
@@ -267,6 +305,78 @@ for equal, title in ((True, "Equal to release 1.0"), (False, "Different from rel
         out.append(f"  {grade:<{width}}  against {other}: {text}")
     out.append("")
 
+out += ["Spare-cell configurations against release 1.0", "---------------------------------------------",
+        "Each view of the spare-cell levels is compared with release 1.0's view of the same level, as",
+        "for the grade. The tops keep release 1.0's layout, netlist and SPEF, and were routed against",
+        "release 1.0's shard abstract, so the LEF abstracts, the pin orders and the tops' netlists and",
+        "SPEF must equal release 1.0's, and a difference there fails the listing. The tops' SDC are",
+        "written from release 1.0's layout and constraints, with the delays resolved at the top's own",
+        "registers, so they are expected to equal release 1.0's too. The Liberty views, the shards' SDC,",
+        "budgets, netlists and SPEF, and every GDS are expected to differ.", ""]
+spare_groups = {True: [], False: [], "kept": [], None: []}
+for level, release in SPARE_LEVELS.items():
+    for view, other, kind in level_views(level, release):
+        absent = [name for name, path in (("the spare view", view), ("release 1.0's view", other))
+                  if path not in hashes]
+        if absent:
+            spare_groups[None].append((view, other, f"{' and '.join(absent)} not in the hand-off"))
+            continue
+        try:
+            equal, text = compare_view(os.path.join(args.handoff, view), os.path.join(args.handoff, other), kind,
+                                       "the spare level's GDS")
+        except (OSError, Unreadable) as error:
+            spare_groups[None].append((view, other, f"can't be compared: {error}"))
+            continue
+        if not equal and os.path.basename(view) in SPARE_KEPT[release]:
+            equal = "kept"
+        spare_groups[equal].append((view, other, text))
+
+# insertion delays, from the SDC headers of the spare levels and of release 1.0's
+delays = {}
+for level in ["fte_shard", *[name for name, release in SPARE_LEVELS.items() if release == "fte_shard"],
+              "fte_top", *[name for name, release in SPARE_LEVELS.items() if release == "fte_top"]]:
+    try:
+        delays[level] = insertion_delays(args.handoff, level)
+    except (OSError, Unreadable) as error:
+        spare_groups[None].append((f"{level}'s SDC", None, f"insertion delays unread: {error}"))
+
+titles = ((True, "Equal to release 1.0"), (False, "Different from release 1.0"),
+          ("kept", "Different from release 1.0, though they must be equal"), (None, "Missing or not comparable"))
+for key, title in titles:
+    if not spare_groups[key]:
+        continue
+    out.append(f"{title}:")
+    width = max(len(view) for view, _, _ in spare_groups[key])
+    for view, other, text in spare_groups[key]:
+        if other:
+            out.append(f"  {view:<{width}}  against {other}: {text}")
+        else:
+            out.append(f"  {view}: {text}")
+    out.append("")
+
+if "fte_shard" in delays and "core_clk" in delays["fte_shard"]:
+    release_ss = f"{delays['fte_shard']['core_clk'][0]:.1f} ps"
+else:
+    release_ss = "unread"
+out += ["Mean clock insertion delay of each level at its registers, macros and clock gates aside, as the",
+        "headers of its four SDC files state it. The top's clock tree stays as release 1.0 built it around",
+        f"a shard whose own tree reads {release_ss} at SS, so a spare shard's difference from that mean",
+        "arrives as skew between the spine's registers and the shard's.", ""]
+width = max(len(level) for level in delays) if delays else 0
+for level, clocks in delays.items():
+    release = SPARE_LEVELS.get(level)
+    for clock, (slow, fast) in clocks.items():
+        line = f"  {level:<{width}}  {clock:<8}  {slow:6.1f} ps at SS, {fast:6.1f} ps at FF"
+        if release is None:
+            line += "  (release 1.0)"
+        elif release in delays and clock in delays[release]:
+            base_slow, base_fast = delays[release][clock]
+            line += f"  ({slow - base_slow:+.1f} ps at SS and {fast - base_fast:+.1f} ps at FF against release 1.0)"
+        else:
+            line += "  (release 1.0's unread)"
+        out.append(line)
+out.append("")
+
 out += ["Files", "-----", ""]
 width = max(len(relative) for relative in files)
 for relative in files:
@@ -276,7 +386,16 @@ for relative in files:
 with open(args.output, "w") as channel:
     channel.write("\n".join(out) + "\n")
 print(f"manifest: {len(files)} files listed in {args.output}")
+failed = False
 if groups[None]:
     print(f"manifest: FAIL {len(groups[None])} views of the 1.2 GHz grade missing or not comparable, "
           f"such as {groups[None][0][0]}")
+    failed = True
+for key, words in ((None, "missing or not comparable"), ("kept", "different from release 1.0's")):
+    if spare_groups[key]:
+        view, _, text = spare_groups[key][0]
+        print(f"manifest: FAIL {len(spare_groups[key])} views of the spare-cell levels {words}, "
+              f"such as {view}: {text}")
+        failed = True
+if failed:
     sys.exit(1)
