@@ -58,30 +58,44 @@ ci: model-selftest
 	signoff run signoff/fte_shard_spare.toml --early build/fte_shard_spare/3_place.def --out $(CI_OUT)/fte_shard_spare.early -j $(CI_JOBS)
 
 # every level from a clean checkout to GDS, then sign-off and the own checks;
-# a failing step is reported and the rest still runs
+# a failing step is reported and the rest still runs. The flows run one after
+# another at their own thread counts; the shards' sign-off runs then go side by
+# side, and the tops', which read the shards' verdicts, after them.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_GROUP_JOBS ?= 3
 SIGNOFF_FLAGS ?= --release
+SIGNOFF_SHARDS = fte_shard fte_shard_eco fte_shard_1g2 fte_shard_spare fte_shard_spare_eco
+SIGNOFF_TOPS = fte_top fte_top_eco fte_top_1g2 fte_top_spare fte_top_spare_eco
+
+# signoff_group CONFIGURATIONS: their sign-off runs side by side, each logged
+# beside its report folder, then the verdict line of each
+define signoff_group
+mkdir -p build/signoff; pids=""; \
+	for configuration in $(1); do \
+	  signoff run signoff/$$configuration.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_GROUP_JOBS) \
+	    > build/signoff/$$configuration.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for configuration in $(1); do \
+	  grep -h "^SIGNOFF " build/signoff/$$configuration.log || { echo "SIGNOFF no verdict for $$configuration"; status=1; }; \
+	done;
+endef
 
 signoff:
 	status=0; \
 	$(MAKE) fte_shard-final fte_shard-abstract || status=1; \
-	signoff run signoff/fte_shard.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) eco || status=1; \
-	signoff run signoff/fte_shard_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) fte_top-final fte_top-gds || status=1; \
-	signoff run signoff/fte_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) eco-top || status=1; \
-	signoff run signoff/fte_top_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) fte_shard_1g2-final fte_shard_1g2-abstract || status=1; \
-	signoff run signoff/fte_shard_1g2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) fte_top_1g2-final fte_top_1g2-gds fte_top_1g2-grid || status=1; \
-	signoff run signoff/fte_top_1g2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) spare-flows || status=1; \
+	$(call signoff_group,$(SIGNOFF_SHARDS)) \
+	$(call signoff_group,$(SIGNOFF_TOPS)) \
 	$(MAKE) own-checks || status=1; \
 	FLAT_TOP_BLOCK=fte_top_eco FLAT_SHARD_BLOCK=fte_shard_eco \
 	  $(MAKE) check-flat-timing FLAT_OUT=build/checks/flat_timing_eco || status=1; \
 	$(MAKE) grade-own-checks || status=1; \
-	$(MAKE) spare-flows || status=1; \
-	$(call spare_signoff_runs) \
 	$(MAKE) spare-own-checks || status=1; \
 	$(MAKE) grade-macro-estimate grade-path-classes || status=1; \
 	$(MAKE) grade-path-classes GRADE_PATH_LEVEL=fte_top || status=1; \
@@ -89,12 +103,6 @@ signoff:
 
 # the spare-cell base, its metal-only late change and the top around each
 # (the Jerboa-FTE plan, Spare cells and a metal-only late change)
-SPARE_CONFIGURATIONS = fte_shard_spare fte_shard_spare_eco fte_top_spare fte_top_spare_eco
-define spare_signoff_runs
-for configuration in $(SPARE_CONFIGURATIONS); do \
-	  signoff run signoff/$$configuration.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
-	done;
-endef
 
 .PHONY: spare-flows signoff-spare
 spare-flows:
@@ -103,7 +111,8 @@ spare-flows:
 signoff-spare:
 	status=0; \
 	$(MAKE) spare-flows || status=1; \
-	$(call spare_signoff_runs) \
+	$(call signoff_group,fte_shard_spare fte_shard_spare_eco) \
+	$(call signoff_group,fte_top_spare fte_top_spare_eco) \
 	$(MAKE) spare-own-checks || status=1; \
 	exit $$status
 
