@@ -1,11 +1,13 @@
 Jerboa-FTE design review
 ========================
 
-The plan was reviewed twice against the requirements by working concrete cases
+The plan was reviewed against the requirements by working concrete cases
 through it. Every fault below was shown with its failing case, and the
 Jerboa-FTE plan carries each fix.
 R1 to R10 come from the review of the first plan, S1 to S5 from the review
-of the fixed plan, and G1 to G5 from the review of the 1.2 GHz speed grade. A covering run is named as a testbench run
+of the fixed plan, G1 to G5 from the review of the 1.2 GHz speed grade, and E1
+to E4 from the review of the spare-cell base and the metal-only late change. A
+covering run is named as a testbench run
 (``+test=NAME``), a model run of ``model/murphi/run_models.sh``, an RTL
 assertion or a layout check. A row that names a run states what must show the
 fix, and the run records say whether it did.
@@ -107,8 +109,8 @@ fix, and the run records say whether it did.
    * - G3
      - A placement region added to the top's scripts to close the counter carry at 833 ps also moves the counters in the 1.0 build, so release 1.0 no longer rebuilds what it shipped.
      - serious
-     - Every grade setting lives in files of its own (``flow/grade.mk``, ``flow/fte_shard_1g2``, ``flow/fte_top_1g2``, the grade's constraints and configurations). The grade runs release 1.0's stage scripts with named replacements, and release 1.0's scripts and constraints are not changed. Its layouts rebuild byte-identical.
-     - release run of all six configurations, with ``make compare-release`` against a build of tag v1.0 (netlists and routed DEF byte for byte, GDS apart from the write time)
+     - Every grade setting lives in files of its own (``flow/grade.mk``, the grade's setups ``flow/fte_shard_1g2/setup.tcl`` and ``flow/fte_top_1g2/setup.tcl``, the grade's constraints and configurations). Release 1.0's stage scripts read every setting that a configuration may change from its setup, with release 1.0's values as defaults, and release 1.0's constraints are not changed. Its layouts rebuild byte-identical.
+     - release run of all six configurations, with ``make compare-release`` against a build of tag v1.0 (netlists and routed DEF byte for byte, GDS apart from the write time); since release 1.2 also the grade's flow outputs against a build of tag v1.1
    * - G4
      - The crossing and reset max-delay bounds of one core period stay at 909 ps. A reset release of 870 ps meets them but arrives after the next 833 ps edge.
      - serious
@@ -119,3 +121,23 @@ fix, and the run records say whether it did.
      - minor
      - An RTL patch keeps every port's cycle behaviour and is proved equivalent to the late-change RTL, or its behaviour is specified and tested. The grade closed without an RTL patch, so the RTL of the grade is the late-change RTL itself.
      - sign-off of ``fte_shard_1g2`` and ``fte_top_1g2`` (the netlists against the late-change RTL, and the locked testbench at 833 ps)
+   * - E1
+     - Spare flip-flops with scan enable and scan input tied and kept out of the chains. The stitching step takes every scan flip-flop by place, so a spare lands in a chain with scan enable low and loads its tied data input on every shift edge, and that chain reads a constant from there on. If stitching skips spares, the placed-design check fails on flip-flops in no chain, and full scan is lost.
+     - serious
+     - Spare flip-flops are stitched like every scan flip-flop, scan enable on ``scan_en``, only the data input tied. A used spare is already in its chain.
+     - scan shift simulation through every chain of the spare base and of the metal-only build, and the floorplan and scan check on both routed layouts (``make spare-own-checks``)
+   * - E2
+     - Derating the SRAMs' hold time as their early arcs scales the typical 50 ps down to 34.5 ps at FF, relaxing the tightest hold class (about 18 ps of slack on some 550 SRAM inputs a shard) by 15.5 ps, and edits release 1.1's constraints.
+     - serious
+     - No derate touches the SRAMs' setup and hold times in any release's constraints. The macro-path report gives the SRAM-input slack with the setup time scaled by the grade's late ratio at SS and the hold time never below 50 ps at FF, as an estimate, for releases 1.0 and 1.1 and the spare base.
+     - ``make grade-macro-estimate`` (SRAM-input lines) in the release run; ``make compare-release`` showing release 1.1's outputs unchanged
+   * - E3
+     - The 3% bound counted as instances whose connections change is measured by nothing: the sign-off figures count cells added, removed, resized and moved, which a metal-only change holds at zero, so a change that rewired 500 instances (3.2%) would still pass.
+     - minor
+     - An own count in ``eco/`` of the instances with any changed pin connection between the spare base's routed DEF and the change's, taps and fill aside, failing above 3% of the base's instances.
+     - ``make eco-spare-count`` in the release run, and its bad inputs in ``make test-own-checks``
+   * - E4
+     - At 2% spares (about 307 instances) averaging the shard's 0.171 um2 a cell, utilization reads 54.55% and leaves the half-point band; the grade's fresh layout on the same outline already moved 0.1 point.
+     - minor
+     - Spares about 1% of the instances (168), the cluster's area stated in the plan (1.53 um2), and the spare base held to 53.5 to 54.5% by the targets check.
+     - the targets check on the routed spare base (``make spare-own-checks``)

@@ -177,6 +177,132 @@ of release 1.1 (commit bf4449e), are:
      - 106.9 ps
      - 55.9 ps
 
+Spare-cell configurations
+-------------------------
+
+``fte_shard_spare`` is the shard with spare cells for a later metal-only
+change (the Jerboa-FTE plan, Spare cells and a metal-only late change). It
+keeps release 1.0's constraints, outline, pins, pin order, macro placements
+and power grid, and holds 14 clusters of spare cells that are placed and fixed
+before global placement. ``fte_shard_spare_eco`` is the late change made on it
+in metal only. ``fte_top_spare`` and ``fte_top_spare_eco`` are release 1.0's
+top layout as built, timed with the views of the spare shard and of its
+change, with the GDS merged again around the spare shard's.
+
+``make handoff`` writes their views beside the others, in
+``build/handoff/fte_shard_spare``, ``fte_shard_spare_eco``, ``fte_top_spare``
+and ``fte_top_spare_eco`` (``make handoff-spare`` writes these alone). Each
+shard has its LEF, Liberty at SS, TT and FF, standalone SDC and budgets by
+mode and corner, routed netlist, SPEF, GDS and pin order. Both shards' SDC are
+written under the spare setup with release 1.0's constraints, each with the
+mean insertion delay of its own clock tree. Each top has its LEF and Liberty
+at SS, TT and FF, written from release 1.0's routed top with the spare shard's
+Liberty views, its standalone SDC, the merged GDS and the pin order. Its
+netlist and SPEF are byte copies of release 1.0's. The hand-off check loads
+every new SDC and budget file as it loads release 1.0's.
+
+``MANIFEST.txt`` compares each view with release 1.0's by content. The LEF
+abstracts and the pin orders equal release 1.0's, and they must, because the
+top was routed against release 1.0's shard abstract and is kept as built. A
+difference there, or in the tops' netlist and SPEF, fails the listing. The
+tops' SDC equal release 1.0's too, since they are written from release 1.0's
+layout and constraints and their delays rest on the top's own registers. The
+Liberty views, the shards' SDC, budgets, netlists and SPEF, and every GDS
+differ.
+
+The spare shard's clock tree is built again for its own placement, and the
+spare flip-flops join its nearest leaves once it is built. The top's tree
+stays as release 1.0 built it for a shard whose mean insertion delay is 211.4
+ps at SS, so any difference in the spare shard's mean is skew between the
+spine's registers and the shard's at every crossing between them.
+``MANIFEST.txt`` states the mean of each spare level at SS and FF beside
+release 1.0's, and each SDC header repeats its own. Sign-off times the spare
+tops with the views of their own shard.
+
+Every cluster holds the same 12 cells. The gates are LVT, because a late
+change lands on paths that were timed without it, and a spare stands farther
+from its pins than the gate that it replaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Threshold voltage
+     - In a cluster
+     - In the shard
+     - Connection in the base
+   * - ``TIELOx1``
+     - RVT
+     - 1
+     - 14
+     - drives the cluster's tie-low net ``spare_K_tie_lo``
+   * - ``AO221x1``
+     - LVT
+     - 2
+     - 28
+     - inputs on the tie-low net, output open
+   * - ``AO32x1``, ``AO22x1``, ``OA211x2``, ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``XOR2x1``, ``BUFx2``
+     - LVT
+     - 1 of each
+     - 14 of each
+     - inputs on the tie-low net, output open
+   * - ``SDFHx1``
+     - RVT
+     - 1
+     - 14
+     - scan flip-flop in the chains, clock from the nearest leaf of the ``core_clk`` tree, scan enable on ``scan_en``, data input on the tie-low net
+   * - All
+     -
+     - 12
+     - 168
+     -
+
+The clusters stand at 14 sites. Each is named ``spare_K_*`` (K from 0 to 13),
+and its cells stand side by side on the rows nearest its site, starting at
+the site and at most 12 um east of it, the tie cell first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clusters
+     - Sites (x, y in um)
+     - Spacing
+   * - Over the index registers
+     - 5
+     - (8, 84), (20, 84), (8, 100), (20, 100), (14, 116)
+     - 12 to 16 um
+   * - West of the SRAMs
+     - 5
+     - (10, 30), (8, 58), (10, 136), (28, 44), (26, 128)
+     - 28 to 35 um
+   * - Channel between the SRAM columns
+     - 4
+     - (64, 30), (64, 65), (64, 100), (64, 135)
+     - 35 um
+
+Once the scan chains are stitched, every spare cell and tie-low net is held,
+so that repair leaves them as they are. The 14 spare flip-flops are stitched
+into the shard's four chains, which therefore hold 14 flip-flops more in all
+than release 1.0's, and test patterns must be generated from the spare
+shard's netlist.
+
+A later change is made on the routed spare base in metal only, as
+``fte_shard_spare_eco`` is. The cones of the registers whose next state
+changes (with ``scan_en`` held at 0) are rebuilt from spare gates near their
+pins. A gate of a kind that the clusters hold takes a spare of that kind, and
+the others are realized from the spare kinds with inputs joined or left on the
+tie-low net: an AND2 as an AO22 with one term tied low, an OR2 as an AO22 with
+the inputs of each term joined, an AND3 as an AO32, an OR3 as an AO221, an OR5
+as two AO221, and an inverter as an INVx1 or as a NAND2 or NOR2 with its
+inputs joined. An AND of an OR that has other loads becomes one OA211. The
+gates that the change leaves without a load are disconnected (output open,
+inputs on the nearest cluster's tie-low net) and stay in place, and only the
+nets whose pins changed are routed again. No cell is added, removed, moved or
+resized, so the LEF abstract, the pin order, the placement and the clock tree
+stay the base's. The spare flip-flops are not used by the change and stay in
+the chains.
+
 Clocks and resets at the boundary
 ---------------------------------
 

@@ -676,12 +676,14 @@ the engine's side of each port loses 76 ps.
 
 Every setting of the grade lives in files of its own, so that release 1.0
 rebuilds byte for byte. The grade's constraints are
-``constraints/fte_shard_1g2.*.sdc`` and ``constraints/fte_top_1g2.*.sdc``. Its
-stage scripts under ``flow/fte_shard_1g2`` and ``flow/fte_top_1g2`` run release
-1.0's stage scripts with named replacements (the grade's setup, SLVT fillers
-and GDS layers, a tighter hold target on the shard's global routes, the chain
-tails' buffers held through the top's placement), and a replacement that is
-not found stops the stage. ``flow/grade.mk`` builds both levels into
+``constraints/fte_shard_1g2.*.sdc`` and ``constraints/fte_top_1g2.*.sdc``. Release
+1.0's stage scripts read each setting that a configuration may change from the
+setup that ``FLOW_SETUP`` names, with release 1.0's values as defaults. The
+grade's setups, ``flow/fte_shard_1g2/setup.tcl`` and
+``flow/fte_top_1g2/setup.tcl``, give its constraints, the SLVT cells' layout
+and timing views and fillers, a tighter hold target on the shard's global
+routes, the chain tails' buffers held through the top's placement and the bump
+list's place in the build. ``flow/grade.mk`` builds both levels into
 ``build/fte_shard_1g2`` and ``build/fte_top_1g2``. The bounds of one core
 period (the crossings between the clocks and the core reset's wire) are written
 as ``$core_period`` in the top's constraints, so they are 833 ps in the grade.
@@ -766,3 +768,150 @@ The grade's shard signs off with +35.7 ps of setup and +9.0 ps of hold, the
 top with +32.6 and +9.4 ps, and flat timing across both levels reads +32.6 ps
 of setup at SS and +9.4 ps of hold at FF (run record: Closure of the 1.2 GHz
 grade).
+
+Spare cells and a metal-only late change
+----------------------------------------
+
+Once the shard's base layers are committed, a functional change can only
+rewire metal and vias. Release 1.2 adds a spare-cell base of the 1.1 GHz
+shard, ``fte_shard_spare``, and makes the late change of release 1.0 again on
+it as a metal-only change, ``fte_shard_spare_eco``. The base is the frozen RTL
+with release 1.0's synthesis, constraints, outline, pins, pin order, macro
+placements and power grid. It is laid out by release 1.0's stage scripts under
+its own setup (``flow/fte_shard_spare/setup.tcl``), which places the spare
+clusters in the scan stage. Releases 1.0 and 1.1 build and sign off unchanged
+beside it. The spine keeps release 1.0's layout, so the top around the spare
+shard (``fte_top_spare`` and ``fte_top_spare_eco``) is release 1.0's top
+re-timed with the spare shard's views and merged again.
+
+Cluster
+~~~~~~~
+
+The late change of release 1.0 added 19 cells: 12 AND-OR gates (eight AO221,
+four AO32), six AND and OR gates of two to five inputs and one inverter. A
+spare gate realizes a simpler function with inputs doubled or left on the tie
+net (an AND2 as an AO22 with the second term tied low, an OR2 as an AO22 with
+each input on both pins of a term, an AND3 as an AO32 or an OA211, an OR5 as
+two AO221), so the cluster holds AND-OR and OR-AND gates above all, and one of
+every other kind that a change invites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Serves
+     - Width (um)
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - tie-low net of the cluster's unused inputs
+     - 0.162
+   * - ``AO221x1_ASAP7_75t_L``
+     - 2
+     - AND-OR terms, OR of up to three inputs
+     - 1.080
+   * - ``AO32x1_ASAP7_75t_L``
+     - 1
+     - AND-OR terms, AND of up to three inputs
+     - 0.432
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - a select in its AND-OR form, AND2, OR2
+     - 0.486
+   * - ``OA211x2_ASAP7_75t_L``
+     - 1
+     - OR-AND terms, an AND of an OR
+     - 0.432
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``, ``INVx1_ASAP7_75t_L``
+     - 1 each
+     - inversion, a term removed
+     - 0.810
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - exclusive OR
+     - 0.648
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - a long new net
+     - 0.270
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - a new state bit
+     - 1.350
+
+A cluster is 12 cells, 5.67 um of row or 1.53 um2. The gates are LVT, because
+a change lands on paths that were closed without it and a spare stands farther
+from its pins than the gate that it replaces. The flip-flop is RVT like the
+shard's other flip-flops.
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+The late change's registers keep 88.4 ps at SS in release 1.0's ECO, whose
+cells stand at the mean of their pins. With 25 ps kept for sign-off and the
+spares' mix, 63 ps remain for the wire into a spare cone and back out of it,
+about 31 ps a wire. An LVT AO221x1 at SS slows by 5.1 ps a fF, and a routed
+signal wire carries 0.173 fF a um, so a wire costs 0.89 ps a um and the reach
+of a cluster is 35 um (Manhattan).
+
+Fourteen clusters stand on two grids. Five lie over the index registers, 12 to
+16 um apart, at (8, 84), (20, 84), (8, 100), (20, 100) and (14, 116) um; the
+index, decide and stash logic gathers there and west of the SRAMs. Nine more
+lie 28 to 35 um apart, five west of the SRAMs at (10, 30), (8, 58),
+(10, 136), (28, 44) and (26, 128) um and four in the channel between the SRAM
+columns at x = 64 um (y = 30, 65, 100, 135 um). On the routed spare base every
+register lies within 31.2 um of a cluster, the index registers within 17.5 um,
+decide within 29.9 um and stash within 28.6 um (``make fte_shard_spare-final``
+at the release commit). Each cluster stands on the rows nearest its site, from
+the site's west end.
+
+Count and utilization
+~~~~~~~~~~~~~~~~~~~~~
+
+The 14 clusters hold 168 cells, 1.1% of the shard's 15,596 instances without
+taps and fill, and 21.4 um2, 0.13 points of the shard's 15,993 um2 core.
+Release 1.0's routed shard reads 54.2%, and the spare base 54.4%, inside the
+band of 53.5 to 54.5% that the targets check holds it to.
+
+Spares in the flow
+~~~~~~~~~~~~~~~~~~
+
+The scan stage places the clusters (``insert_spares`` in
+``flow/lib/spares.tcl``) and fixes them before global placement. Every input
+of a spare gate is on its cluster's tie-low net and every gate output is open.
+The spare flip-flop is a scan flip-flop like the others: scan enable on
+``scan_en``, data input tied, and scan input and output stitched into the
+chains by the shared stitching step, so the scan shift simulation and the
+placed-design check see every flip-flop on a chain. Its clock pin leaves the
+clock net while the tree is built and then joins the nearest leaf net of the
+tree. As sinks of their own, the 14 spare flip-flops changed the tree's
+clustering (seven levels instead of nine), and hold repair took 480 more
+buffers, which put the base at 54.6 to 54.9%. After the stitching the spares
+and tie nets are held, so repair neither sizes nor removes them.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The changed cones are those of release 1.0's late change: the registers whose
+next state differs between the spare base's routed netlist and the patched
+RTL's synthesis, with every cone rebuilt on the base's own nets
+(``eco/compare_netlists.py``). ``flow/fte_shard/metal_eco.tcl`` takes each of
+the change's gates from the spares. A gate's place is the mean of its pins'
+places (an existing net at its driver, the change's other gates as they
+settle), and the nearest spare that realizes it goes first, across all gates,
+a stand-in of another kind only 4 um nearer than a gate of the change's own
+kind. An AND whose input is an OR of the change with other loads becomes one
+OA211, a gate level less. Each gate that the change leaves without a load is
+disconnected (output open, inputs on the nearest cluster's tie net) and stays
+in place. The router reroutes only the nets whose pins changed. No cell is
+added, removed, moved or resized, and fill and taps stay, so the sign-off
+command's ``[frozen]`` table of ``fte_shard_spare_eco`` keeps ``base_layers``,
+``placement``, ``ports``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree`` with no exception, and its goal holds cells added, removed and
+resized to zero.
+
+The specification bounds a late change to 3% of the shard's instances. A
+metal-only change adds and removes none, so ``eco/connection_count.py``
+counts the instances with any changed pin connection between the spare base's
+routed DEF and the change's, taps and fill aside, and fails above 3% of the
+base's instances (``make eco-spare-count``).

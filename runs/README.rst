@@ -228,6 +228,56 @@ the level without fill, in um2; utilization counts macros and taps too.
      - 0
      -
      - DRC on further windows
+   * - spare base, first runs: spare flip-flops as sinks of the tree, hold target 8, 10 and 14 ps on global routes
+     - spare shard
+     - route, flow figures
+     - +106.5 to +107.5
+     - 0
+     - +2.5 to +10.4
+     - 0
+     - 0
+     - 54.6% to 54.9%, outside the band
+     - Spare-cell base and the late change as a metal-only ECO
+   * - spare base: spare flip-flops on the nearest leaf after the tree, hold target 8 ps
+     - spare shard
+     - sign-off, SIGNOFF PASS (recorded)
+     - +116.1
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 2,648.5, 54.4%
+     - Spare-cell base and the late change as a metal-only ECO
+   * - metal-only late change, runs 1 to 3: spares by kind, then by realization, five clusters over the index
+     - spare shard
+     - route, flow figures
+     - -252.7, -126.2, +3.5
+     -
+     - +2.6 to +10.4
+     - 0
+     - 0
+     -
+     - Spare-cell base and the late change as a metal-only ECO
+   * - metal-only late change, run 4: an AND of an OR fused into one OA211
+     - spare shard
+     - sign-off, SIGNOFF PASS (recorded)
+     - +67.8
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 2,648.5; 46 instances rewired (0.29%)
+     - Spare-cell base and the late change as a metal-only ECO
+   * - tops around the spare base and the metal-only change (release 1.0's top layout kept)
+     - top
+     - sign-off, SIGNOFF PASS (recorded)
+     - +39.4
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 3,704.4
+     - Spare-cell base and the late change as a metal-only ECO
 
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 layouts of commit 8a1817d (runs of their own with ``--record``, because a

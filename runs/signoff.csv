@@ -45,6 +45,37 @@ fte_shard_eco,setup_slack_ns,0.101547
 fte_shard_eco,synth_cells,12496
 fte_shard_eco,timed_endpoints,17536
 fte_shard_eco,wire_length_um,153871
+fte_shard_spare,bench_cycles,7081
+fte_shard_spare,bench_lookup_latency_cycles,11
+fte_shard_spare,bench_ops_per_cycle,1.653
+fte_shard_spare,cell_area_um2,2648.5
+fte_shard_spare,core_area_um2,15992.8
+fte_shard_spare,die_area_um2,16598.4
+fte_shard_spare,excepted_endpoints,0
+fte_shard_spare,exceptions,4
+fte_shard_spare,hold_slack_ns,0.005971
+fte_shard_spare,period_ns,0.909
+fte_shard_spare,power_mw,38.1428
+fte_shard_spare,setup_slack_ns,0.116148
+fte_shard_spare,synth_cells,12077
+fte_shard_spare,timed_endpoints,17564
+fte_shard_spare,wire_length_um,155584
+fte_shard_spare_eco,bench_cycles,7081
+fte_shard_spare_eco,bench_lookup_latency_cycles,11
+fte_shard_spare_eco,bench_ops_per_cycle,1.653
+fte_shard_spare_eco,cell_area_um2,2648.5
+fte_shard_spare_eco,cells_changed,0
+fte_shard_spare_eco,core_area_um2,15992.8
+fte_shard_spare_eco,die_area_um2,16598.4
+fte_shard_spare_eco,excepted_endpoints,0
+fte_shard_spare_eco,exceptions,4
+fte_shard_spare_eco,hold_slack_ns,0.005367
+fte_shard_spare_eco,period_ns,0.909
+fte_shard_spare_eco,power_mw,38.1456
+fte_shard_spare_eco,setup_slack_ns,0.0678
+fte_shard_spare_eco,synth_cells,12496
+fte_shard_spare_eco,timed_endpoints,17564
+fte_shard_spare_eco,wire_length_um,156330
 fte_top,bench_cycles,7081
 fte_top,bench_lookup_latency_cycles,11
 fte_top,bench_ops_per_cycle,1.653
@@ -93,3 +124,35 @@ fte_top_eco,setup_slack_ns,0.03939
 fte_top_eco,synth_cells,15418
 fte_top_eco,timed_endpoints,26770
 fte_top_eco,wire_length_um,279366
+fte_top_spare,bench_cycles,7081
+fte_top_spare,bench_lookup_latency_cycles,11
+fte_top_spare,bench_ops_per_cycle,1.653
+fte_top_spare,cell_area_um2,3704.44
+fte_top_spare,core_area_um2,87059.4
+fte_top_spare,die_area_um2,88413
+fte_top_spare,excepted_endpoints,236
+fte_top_spare,exceptions,20
+fte_top_spare,hold_slack_ns,0.010902
+fte_top_spare,max_delays_ns,12.909
+fte_top_spare,period_ns,0.909
+fte_top_spare,power_mw,160.005
+fte_top_spare,setup_slack_ns,0.03939
+fte_top_spare,synth_cells,15418
+fte_top_spare,timed_endpoints,26770
+fte_top_spare,wire_length_um,279366
+fte_top_spare_eco,bench_cycles,7081
+fte_top_spare_eco,bench_lookup_latency_cycles,11
+fte_top_spare_eco,bench_ops_per_cycle,1.653
+fte_top_spare_eco,cell_area_um2,3704.44
+fte_top_spare_eco,core_area_um2,87059.4
+fte_top_spare_eco,die_area_um2,88413
+fte_top_spare_eco,excepted_endpoints,236
+fte_top_spare_eco,exceptions,20
+fte_top_spare_eco,hold_slack_ns,0.010902
+fte_top_spare_eco,max_delays_ns,12.909
+fte_top_spare_eco,period_ns,0.909
+fte_top_spare_eco,power_mw,160.016
+fte_top_spare_eco,setup_slack_ns,0.03939
+fte_top_spare_eco,synth_cells,15418
+fte_top_spare_eco,timed_endpoints,26770
+fte_top_spare_eco,wire_length_um,279366

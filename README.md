@@ -172,7 +172,7 @@ ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME`.
 | `tb/`, `tests/` | testbench, generated cases, own-check benches and bad inputs |
 | `model/` | reference model, case generator, Murphi models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and check scripts, by level; the grade's in `fte_shard_1g2/`, `fte_top_1g2/` and `grade/` |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and check scripts, by level; each configuration's setup in `flow/CONFIGURATION/setup.tcl` (the grade's `fte_shard_1g2/` and `fte_top_1g2/`, the spare base's `fte_shard_spare/`), grade reports in `grade/` |
 | `eco/` | the late change as a patch and its build |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `doc/` | plan, interface, design review, integration notes |
