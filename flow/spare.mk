@@ -72,7 +72,7 @@ spare-eco-shard: $(SPARE_ECO_BUILD)/6_final.odb
 spare-eco-equiv: private EQUIV_THREADS = $(ECO_THREADS)
 spare-eco-equiv: $(SPARE_ECO_BUILD)/6_final.odb
 	$(EQUIV_RUN) --top fte_shard --netlist $(SPARE_ECO_BUILD)/6_final.v --work $(SPARE_ECO_BUILD)/equiv \
-	  --hints $(SPARE_ECO_BUILD)/stages $(fte_shard_EQUIV_ARGS) --threads $(EQUIV_THREADS) $(ECO_FILES)
+	  --hints $(ECO_BUILD)/stages $(fte_shard_EQUIV_ARGS) --threads $(EQUIV_THREADS) $(ECO_FILES)
 
 # views for the top, one corner a session
 SPARE_ECO_VIEWS = $(SPARE_ECO_BUILD)/fte_shard.lef $(foreach corner,slow typical fast,$(SPARE_ECO_BUILD)/fte_shard_$(corner).lib)
