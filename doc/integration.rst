@@ -216,7 +216,12 @@ stays as release 1.0 built it for a shard whose mean insertion delay is 211.4
 ps at SS, so any difference in the spare shard's mean is skew between the
 spine's registers and the shard's at every crossing between them.
 ``MANIFEST.txt`` states the mean of each spare level at SS and FF beside
-release 1.0's, and each SDC header repeats its own. Sign-off times the spare
+release 1.0's, and each SDC header repeats its own. In release 1.2 (commit
+4567bdd) the spare shard's mean is 200.7 ps at SS and 120.2 ps at FF, 10.7
+and 9.7 ps below release 1.0's 211.4 and 129.9 ps, and 200.9 and 120.3 ps
+after the metal-only change. Flat timing across both levels with release
+1.0's top tree passes before and after the change, with +7.0 ps of hold at
+FF on a path inside a shard. Sign-off times the spare
 tops with the views of their own shard.
 
 Every cluster holds the same 12 cells. The gates are LVT, because a late

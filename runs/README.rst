@@ -278,18 +278,31 @@ the level without fill, in um2; utilization counts macros and taps too.
      - 0
      - 3,704.4
      - Spare-cell base and the late change as a metal-only ECO
+   * - release 1.2: ``make signoff``, ``make handoff`` and ``make compare-release`` in a fresh clone of commit 4567bdd with an empty build folder (5,378 s, 212 s and 21 s; flows at 8 threads, sign-off runs at 3, five side by side)
+     - all ten configurations
+     - SIGNOFF PASS for all ten under the release bars; own checks of all three releases, hand-off load check of 56 files and comparisons with tags v1.0 and v1.1 pass
+     - spare +116.1 shard, +67.8 metal-only, +39.4 tops; flat +38.7 at SS before and after the change
+     - 0
+     - spare +6.0 shard, +5.4 metal-only, +10.9 tops; flat +7.0 at FF
+     - 0
+     - 0
+     - 14 and 8 flow outputs equal to builds of tags v1.0 and v1.1; spare base 54.4%
+     - Spare-cell base and the late change as a metal-only ECO
 
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 layouts of commit 8a1817d (runs of their own with ``--record``, because a
 release run only compares), ``cells_changed`` recorded on the build of commit
-9869a2a, whose layouts are byte-identical to the release's, and the grade's
-figures recorded on the build of commit d708c5d. The ``signoff_*.txt`` files
-hold the verdict lines of release 1.1 (commit bf4449e) for all six
-configurations with the ``goals``, ``size`` and ``mutants`` items from their
-reports, ``own_checks.txt`` the lines of its own checks of both grades and its
-hand-off check, ``release_compare.txt`` its comparison of release 1.0's files
-with a build of tag v1.0, and ``handoff_manifest.txt`` its hand-off listing.
-The pictures ``fte_*_place.png`` and ``fte_*_final.png`` are of the placed and
-routed shard and top of release 1.0, and ``fte_top_1g2_final.png`` of the
-grade's routed top in release 1.1, drawn by the flow's picture scripts and
-scaled to 320 pixels wide.
+9869a2a, whose layouts are byte-identical to the release's, the grade's
+figures recorded on the build of commit d708c5d, and the four spare
+configurations' recorded on the build of commit d44866b, whose flow outputs
+equal those of the release commit. The ``signoff_*.txt`` files hold the
+sign-off logs of release 1.2 (commit 4567bdd) for all ten configurations,
+``own_checks.txt`` the lines of its own checks of all three releases and its
+hand-off check, ``release_compare.txt`` its comparison of release 1.0's and
+the grade's flow outputs with builds of tags v1.0 and v1.1, and
+``handoff_manifest.txt`` its hand-off listing. The pictures
+``fte_*_place.png`` and ``fte_*_final.png`` are of the placed and routed shard
+and top of release 1.0, ``fte_top_1g2_final.png`` of the grade's routed top in
+release 1.1, and ``fte_shard_spare_final.png`` of the routed spare base in
+release 1.2, drawn by the flow's picture scripts and scaled to 320 pixels
+wide.

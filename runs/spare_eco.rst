@@ -102,3 +102,46 @@ with release 1.0's hold target.
      - +7.3
      - 1,966
      - 54.4%
+
+Result
+------
+
+The change takes 20 spare gates from six clusters: ten AO221, four AO32, three
+AO22, two OA211 and an inverter, standing 2 to 8 um from their pins' mean for
+eleven of them, 12 to 16 um for six and 24 to 32 um for three, within the
+cluster reach of 35 um. It disconnects 19 gates in place (release 1.0's 18 and
+an inverter that the base's netlist holds beside them) and reroutes 83 nets.
+``make eco-spare-count`` counts 46 instances with a changed pin connection,
+0.29% of the base's 15,596 against the bound of 467.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0's ECO
+     - Metal-only change
+   * - cells added, removed, resized, moved
+     - 19, 18, 0, 0
+     - 0, 0, 0, 0
+   * - spare gates used, gates disconnected
+     -
+     - 20, 19
+   * - nets rerouted
+     - 98
+     - 83
+   * - setup of the changed registers at SS (flow, before and after)
+     - 133 to 198 ps, then 88 to 180 ps
+     - 142 to 206 ps, then 62 to 185 ps
+   * - shard setup and hold (sign-off, release 1.2)
+     - +101.5 ps, +8.3 ps
+     - +67.8 ps, +5.4 ps
+   * - flat timing, func setup at SS and hold at FF (release 1.2)
+     - +38.7 ps, +9.6 ps
+     - +38.7 ps, +7.0 ps
+
+Both shards and both tops signed off in the release run of commit 4567bdd. The
+``[frozen]`` table of ``fte_shard_spare_eco`` passed its seven items with no
+exception, the goal ``cells_changed`` read 0, and the netlist was proved equal
+to the patched RTL by the sign-off command and by the project's own proof
+(``make spare-eco-equiv``). The spare flip-flops are not used by this change,
+so no change through a spare flip-flop has been made or timed.

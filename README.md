@@ -20,58 +20,73 @@ The routed top, from release 1.0 (commit 6029097).
 |---|---|---|
 | 1.0 | 6029097 | SIGNOFF PASS under the release bars for `fte_shard`, `fte_shard_eco`, `fte_top` and `fte_top_eco`, every own check passing, hand-off written and loaded; `signoff/pending` empty |
 | 1.1 | bf4449e | SIGNOFF PASS under the release bars for the four configurations of release 1.0 and for the 1.2 GHz grade's `fte_shard_1g2` and `fte_top_1g2`, every own check of both grades passing, hand-off of both grades written and loaded, release 1.0's netlists and routed DEF byte-identical to a build of tag v1.0; `signoff/pending` empty |
+| 1.2 | 4567bdd | SIGNOFF PASS under the release bars for the six configurations of releases 1.0 and 1.1 and for the spare-cell base `fte_shard_spare`, its metal-only late change `fte_shard_spare_eco` and the tops around them, `fte_top_spare` and `fte_top_spare_eco`, every own check passing, hand-off of all ten written and loaded, the flow outputs of releases 1.0 and 1.1 byte-identical to builds of tags v1.0 and v1.1; `signoff/pending` empty |
 
-Release 1.1 adds the 1.2 GHz grade: the frozen RTL with the late change,
+Release 1.2 adds a spare-cell base of the 1.1 GHz shard and makes the late
+change again on it in metal only: 168 spare cells in 14 clusters, placed and
+fixed before global placement, and the changed cones rebuilt from them with no
+cell added, removed, moved or resized (see the plan's section "Spare cells and
+a metal-only late change"). Each configuration's stage settings are now
+variables of its own setup that release 1.0's stage scripts read. It was built
+by `make signoff`, `make handoff` and `make compare-release` in a fresh clone
+of commit 4567bdd with an empty build folder, in 5,378 s,
+212 s and 21 s of wall time, with synthesis and place
+and route at 8 threads (the ECOs and the tops' stages at 4), the sign-off
+runs at 3 threads each, five side by side, and the own checks at 4 (verdict
+lines in `runs/signoff_*.txt`, own-check and hand-off lines in
+`runs/own_checks.txt`, the byte comparison in `runs/release_compare.txt`, the
+hand-off listing in `runs/handoff_manifest.txt`). Closed: every target below in
+all three releases, design-review items E1 to E4, the hand-off of the spare
+configurations, and release 1.0's 14 and the grade's 8 flow outputs equal to
+builds of tags v1.0 and v1.1 (GDS apart from the dates). Open: the weaknesses
+listed below; no sign-off item is pending.
+
+Release 1.1 added the 1.2 GHz grade: the frozen RTL with the late change,
 synthesized and laid out afresh against 833 ps on release 1.0's outlines,
 pins, pin order, macro placements and power grid (see the plan's section
 "Speed grade at 1.2 GHz"). It was built by `make signoff`, `make handoff` and
 `make compare-release` in a fresh clone of commit bf4449e with an empty build
-folder, in 7,322 s, 127 s and 18 s of wall time, with synthesis, place and route and
-sign-off at 8 threads and the ECO, the tops' stages and the own checks at 4 (verdict lines in `runs/signoff_*.txt`, own-check and
-hand-off lines in `runs/own_checks.txt`, the byte comparison in
-`runs/release_compare.txt`, the hand-off listing in
-`runs/handoff_manifest.txt`). The mutant check caught 30 of 30 and 19 of 20
-at both levels of both grades. Closed: every target below at both grades, the
-grade's hand-off, the standalone SDC of the shard after the late change, and
-GDS files that a rebuild reproduces byte for byte. Open: the weaknesses listed
-below; no sign-off item is pending.
+folder, in 7,322 s, 127 s and 18 s of wall time, and every configuration
+signed off; the mutant check caught 30 of 30 and 19 of 20 at both levels of
+both grades.
 
 Release 1.0 was built by `make signoff` and then `make handoff` in a fresh
 clone of commit 6029097 with an empty build folder, in 3,191 s and 45 s of wall
-time. Release 1.1 rebuilds its four configurations with the same scripts,
-constraints and settings, and they sign off again.
+time. Releases 1.1 and 1.2 rebuild its four configurations with the same
+scripts, constraints and settings, and they sign off again.
 
 ## Targets and results
 
-Figures come from release 1.1, `make signoff` in a fresh clone of commit
-bf4449e with an empty build folder (whole sign-off runs of every configuration
-under the release bars, and the own checks of both grades), and from the run
-records under `runs/`, except where a row names another run. Release 1.0's
-four configurations rebuild byte for byte in that run, so their figures are
-those of release 1.0. Paths through the SRAM macros rest on their typical-only
+Figures come from release 1.2, `make signoff` in a fresh clone of commit
+4567bdd with an empty build folder (whole sign-off runs of every configuration
+under the release bars, and the own checks of all three releases), and from
+the run records under `runs/`, except where a row names another run. The
+configurations of releases 1.0 and 1.1 rebuild byte for byte in that run, so
+their figures are those of their releases. Paths through the SRAM macros rest on their typical-only
 Liberty views and are estimates.
 
-| Target | Specification | 1.1 GHz (release 1.0) | 1.2 GHz grade (release 1.1) | Run |
-|---|---|---|---|---|
-| Core clock at SS, 5% OCV, setup | 909 ps or 833 ps, 27 ps uncertainty | shard +101.9 ps, top +39.4 ps | shard +35.7 ps, top +32.6 ps | sign-off, both levels |
-| Hold at SS and FF | 8 ps uncertainty | shard +8.5 ps, top +10.9 ps (FF) | shard +9.0 ps, top +9.4 ps (FF) | sign-off, both levels |
-| Fabric clock, scan shift | 2.0 ns, 10 ns | met in both modes; shift setup +5.3 ns | met in both modes | sign-off, top |
-| Port budgets | requests 365/410 ps, responses 410/365 ps, AHB-Lite 1.1 ns | met; port skew 5.6 ps | met | sign-off, top |
-| Throughput | at least 1.6 operations per cycle | 1.653 | 1.653 (bench at 833 ps) | bench run `+test=workload` |
-| Lookup latency | at most 13 cycles | 11 on each of 112 lookups without contention, 72 of them beside a lookup of another shard on the other lane | 11 | bench run `+test=latency` |
-| Shard utilization | 54% | 54.2% in 91.1 x 182.2 um (die 16,598 um2, held by the specification to 16,590 to 16,610) | 54.1%, same outline (die 16,598 um2; top 88,413 um2, held to 88,400 to 88,430) | sign-off (`goals`); own check, `make check-targets` |
-| Cell count | about 12,000 a shard, ceiling 24,000; 16,000 at the top, ceiling 32,000 | 12,072 a shard (12,491 after the ECO), 15,413 at the top, buffers and ties aside | 12,092 a shard, 15,565 at the top (synthesized) | sign-off, `size` |
-| Channel between shards | at most 12 um | 11.91 um | 11.91 um | own check, `make check-targets` |
-| SLVT share | at most 25% of cells | 0% | shard 3.1%, top 2.3% | own check, `make check-targets` |
-| Static IR drop per rail | 3%, shared 1% shard and 2% top | shard 0.58%, top 1.60%, sum 2.18% | VDD 0.71% + 1.74% = 2.45%, VSS 0.68% + 1.27% = 1.95% (SRAMs at 4.4 and 1.65 mW) | sign-off, both levels; own check, `make check-targets` |
-| Late change | at most 3% of the shard's instances; every level signs off again | 19 added, 18 removed, 0 resized: 37 of 15,349 instances, taps and fill aside (0.24%, bound 460); shard setup +101.5 ps, hold +8.3 ps; flat func setup +38.7 ps, hold +9.6 ps | in the RTL of the grade | sign-off, `fte_shard_eco` (`goals`: `cells_changed`) and `fte_top_eco`; `make eco-count`; flat timing after the ECO |
-| DRC and LVS | no class beyond a stock block's | clean (sampled windows) | clean (sampled windows) | sign-off, both levels |
-| Flat timing across both levels | no negative slack | func setup +38.7 ps at SS and +257.0 ps at FF, hold +26.0 ps at SS and +9.6 ps at FF; shift met | func setup +32.6 ps at SS and +215.6 ps at FF, hold +11.0 ps at SS and +9.4 ps at FF; shift met | own check, `make check-flat-timing`, `make grade-own-checks` |
-| Macro read path under the grade's derate (1.52/0.69) | estimate | +49.7 ps at 909 ps (about -26 ps if run at 833 ps) | +102.4 ps at 833 ps | `make grade-macro-estimate` |
+| Target | Specification | 1.1 GHz (release 1.0) | 1.2 GHz grade (release 1.1) | Spare base and metal-only change (release 1.2) | Run |
+|---|---|---|---|---|---|
+| Core clock at SS, 5% OCV, setup | 909 ps or 833 ps, 27 ps uncertainty | shard +101.9 ps, top +39.4 ps | shard +35.7 ps, top +32.6 ps | spare shard +116.1 ps, after the change +67.8 ps, tops +39.4 ps | sign-off, both levels |
+| Hold at SS and FF | 8 ps uncertainty | shard +8.5 ps, top +10.9 ps (FF) | shard +9.0 ps, top +9.4 ps (FF) | spare shard +6.0 ps, after the change +5.4 ps, tops +10.9 ps (FF) | sign-off, both levels |
+| Fabric clock, scan shift | 2.0 ns, 10 ns | met in both modes; shift setup +5.3 ns | met in both modes | met in both modes (release 1.0's top) | sign-off, top |
+| Port budgets | requests 365/410 ps, responses 410/365 ps, AHB-Lite 1.1 ns | met; port skew 5.6 ps | met | met (release 1.0's top) | sign-off, top |
+| Throughput | at least 1.6 operations per cycle | 1.653 | 1.653 (bench at 833 ps) | 1.653 | bench run `+test=workload` |
+| Lookup latency | at most 13 cycles | 11 on each of 112 lookups without contention, 72 of them beside a lookup of another shard on the other lane | 11 | 11 | bench run `+test=latency` |
+| Shard utilization | 54% | 54.2% in 91.1 x 182.2 um (die 16,598 um2, held by the specification to 16,590 to 16,610) | 54.1%, same outline (die 16,598 um2; top 88,413 um2, held to 88,400 to 88,430) | 54.4% with 168 spare cells, same outline, held to 53.5 to 54.5% | sign-off (`goals`); own check, `make check-targets` |
+| Cell count | about 12,000 a shard, ceiling 24,000; 16,000 at the top, ceiling 32,000 | 12,072 a shard (12,491 after the ECO), 15,413 at the top, buffers and ties aside | 12,092 a shard, 15,565 at the top (synthesized) | 12,077 a shard as synthesized (release 1.0's netlist), 168 spare cells added in layout | sign-off, `size` |
+| Channel between shards | at most 12 um | 11.91 um | 11.91 um | 11.91 um (release 1.0's top) | own check, `make check-targets` |
+| SLVT share | at most 25% of cells | 0% | shard 3.1%, top 2.3% | 0% | own check, `make check-targets` |
+| Static IR drop per rail | 3%, shared 1% shard and 2% top | shard 0.58%, top 1.60%, sum 2.18% | VDD 0.71% + 1.74% = 2.45%, VSS 0.68% + 1.27% = 1.95% (SRAMs at 4.4 and 1.65 mW) | VDD 0.61% + 1.61% = 2.22%, VSS 0.80% + 1.17% = 1.97% | sign-off, both levels; own check, `make check-targets` |
+| Late change | at most 3% of the shard's instances; every level signs off again | 19 added, 18 removed, 0 resized: 37 of 15,349 instances, taps and fill aside (0.24%, bound 460); shard setup +101.5 ps, hold +8.3 ps; flat func setup +38.7 ps, hold +9.6 ps | in the RTL of the grade | metal only: 0 cells added, removed, resized or moved; 46 of 15,596 instances rewired (0.29%, bound 467), 20 spare gates used, 19 gates disconnected in place, 83 nets rerouted; shard setup +67.8 ps, hold +5.4 ps; flat func setup +38.7 ps, hold +7.0 ps (FF) | sign-off, `fte_shard_eco` (`goals`: `cells_changed`) and `fte_top_eco`; `make eco-count`; flat timing after the ECO; for the metal-only change sign-off of `fte_shard_spare_eco` (`frozen`, `goals`) and `fte_top_spare_eco`, `make eco-spare-count`, `make spare-own-checks` |
+| DRC and LVS | no class beyond a stock block's | clean (sampled windows) | clean (sampled windows) | clean (sampled windows) | sign-off, both levels |
+| Flat timing across both levels | no negative slack | func setup +38.7 ps at SS and +257.0 ps at FF, hold +26.0 ps at SS and +9.6 ps at FF; shift met | func setup +32.6 ps at SS and +215.6 ps at FF, hold +11.0 ps at SS and +9.4 ps at FF; shift met | before the change func setup +38.7 ps at SS and +265.2 ps at FF, hold +19.0 ps at SS and +7.0 ps at FF; after it +38.7, +264.1, +18.9 and +7.0 ps; shift met | own check, `make check-flat-timing`, `make grade-own-checks`, `make spare-own-checks` |
+| Macro read path and SRAM inputs under the grade's derate (1.52/0.69) | estimate | +49.7 ps at 909 ps (about -26 ps if run at 833 ps) | +102.4 ps at 833 ps | SRAM inputs with the setup time scaled by 1.52: setup +136.9 ps at 909 ps, hold +19.5 ps at FF (release 1.0: +147.2 and +16.2 ps; grade: +134.3 and +17.8 ps) | `make grade-macro-estimate` |
 
-Status at this commit: release 1.0's design is signed off at commit 6029097
-and both grades at release 1.1, commit bf4449e; the commits after it change
-only records under `runs/` and documents. `signoff/pending` is empty.
+Status at this commit: release 1.0's design is signed off at commit 6029097,
+both grades at release 1.1, commit bf4449e, and all ten configurations at
+release 1.2, commit 4567bdd; the commits after it change only records under
+`runs/` and documents. `signoff/pending` is empty.
 
 Cell counts: the first estimates were 24,000 cells a shard and 16,000 at the
 top. The first synthesis at the largest stash depth gave 12,077 cells a shard,
@@ -128,6 +143,29 @@ design holds 63,701 cells at all levels, against the first estimate of about
   chain reordering needs them.
 - The macro-path figures of the grade are estimates that rest on the
   typical-only SRAM views, as in release 1.0.
+- The spare base's utilization reads 54.43% against the band's ceiling of
+  54.5%, about 12 um2 of cells. It rests on the spare flip-flops joining the
+  tree after it is built: as sinks of the tree they changed its clustering,
+  and hold repair then put the base at 54.6 to 54.9% (run record: Spare-cell
+  base and the late change as a metal-only ECO).
+- The spare shard's mean clock insertion delay is 200.7 ps at SS and 120.2
+  ps at FF against release 1.0's 211.4 and 129.9 ps, and release 1.0's top
+  tree is kept as built for the latter. No limit holds the difference; flat
+  timing across both levels judges the crossings, and its worst hold path at
+  FF lies inside a shard.
+- The spare shard signs off with less hold than release 1.0's (+6.0 ps, and
+  +5.4 ps after the metal-only change, against +8.5 ps).
+- A spare flip-flop hangs on the nearest leaf of the tree, so its skew was
+  not balanced by the tree builder. A change that uses one must time it; the
+  present change uses none, and no change has yet been tried that does.
+- The metal-only change realizes only the functions that its table lists
+  (AND-OR, OR-AND, AND and OR of two to five inputs, NAND, NOR, inversion,
+  exclusive OR, buffer); any other gate in a changed cone stops the stage.
+  The changed cones are found by random simulation as in release 1.0.
+- The floorplan and scan check reads release 1.0's setup on the spare
+  builds, which holds while the spare setup adds only the clusters.
+- The SRAM-input estimate names and leaves out 16 write-data pins of the
+  metadata SRAM, which are tied off and so untimed.
 - The Murphi models leave out the spine, response back-pressure, ages,
   counters, FULL, resets and levels above 2 (`model/murphi/README.rst`).
 
@@ -137,26 +175,30 @@ The test command is `.ci/run`, which installs what it needs and calls
 `make ci`: the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the shard flow through placement with its floorplan and
 scan checks and the equivalence proof, the own checks' bad inputs, the early
-sign-off of both levels, and for the 1.2 GHz grade the lock and bench checks at
-833 ps and the early sign-off of its placed shard. From a fresh clone of
-commit f7ef141 with an empty `HOME` it passed in 604 s with eight jobs, beside
-a release run; the grade's part took about 70 s of it. The release commit
-bf4449e differs from f7ef141 only in the grade top's picture script. `make signoff`
-rebuilds every level of both grades from a clean checkout to GDS, the
-late-change ECO included, runs the sign-off command with its release bars (no
-item may be open) and then the project's own checks (`make own-checks`, flat
-timing again after the ECO, `make grade-own-checks`, and the grade's
-macro-path and path-class reports). The sign-off command's figures are
-recorded in `runs/signoff.csv` by runs of their own, because a release run only
-compares against the record. `make compare-release RELEASE_REFERENCE=DIR`
-compares release 1.0's netlists, routed DEF and GDS with those of another
-build folder. `make handoff` writes the hand-off views of both grades to
-`build/handoff` with a listing, `MANIFEST.txt` (see the integration notes), and
-fails if a hand-off SDC does not load on its own. Its GDS files hold the SRAM
-macros (`fakeram_256x128`, `fakeram7_256x32`) as empty cells, because the kit
-has no layout for them: chip assembly must merge in their layouts, and
-sign-off's DRC and LVS took them as black boxes at their LEF pins. `make
-model` runs the Murphi models outside CI.
+sign-off of both levels, for the 1.2 GHz grade the lock and bench checks at
+833 ps and the early sign-off of its placed shard, and the spare-cell base's
+flow through placement and its early sign-off. From a fresh clone of commit
+44d4c0b with an empty `HOME` it passed in 727 s with eight jobs, beside two
+sign-off runs; the spare base's part took about a minute of it. The release
+commit differs from 44d4c0b only in records under `runs/` and documents.
+`make signoff` rebuilds every configuration from a clean checkout to GDS, one
+flow after another, runs the sign-off command with its release bars (no item
+may be open) on the five shard configurations side by side and then on the
+five tops, and then the project's own checks (`make own-checks`, flat timing
+again after the ECO, `make grade-own-checks`, `make spare-own-checks`, and the
+grade's macro-path, SRAM-input and path-class reports). `make signoff-spare`
+does the same for the four spare configurations alone. The sign-off command's
+figures are recorded in `runs/signoff.csv` by runs of their own, because a
+release run only compares against the record. `make compare-release
+RELEASE_REFERENCE=DIR GRADE_REFERENCE=DIR` compares release 1.0's and the
+grade's netlists, routed DEF and GDS with builds of tags v1.0 and v1.1 (the
+flows alone suffice there). `make handoff` writes the hand-off views of every
+configuration to `build/handoff` with a listing, `MANIFEST.txt` (see the
+integration notes), and fails if a hand-off SDC does not load on its own. Its
+GDS files hold the SRAM macros (`fakeram_256x128`, `fakeram7_256x32`) as empty
+cells, because the kit has no layout for them: chip assembly must merge in
+their layouts, and sign-off's DRC and LVS took them as black boxes at their
+LEF pins. `make model` runs the Murphi models outside CI.
 
 Required tools: the installed `signoff` command (the project's sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
