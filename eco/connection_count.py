@@ -1,29 +1,4 @@
 #!/usr/bin/env python3
-"""Counts the instances whose pin connections differ between two routed DEFs
-of the same block, the spare-cell base and its metal-only late change, and
-fails when more than the bound of the base's instances changed.
-
-Usage: connection_count.py BASE_DEF CHANGED_DEF [--limit-percent 3]
-
-Taps and fill aside: masters named TAPCELL*, FILLER* and DECAP* are counted
-in neither DEF; macros and every other cell are. An instance counts as changed
-when one of its pins is on another net in the change, or connected in one DEF
-and open in the other. A net is known by its name, so a renamed net moves
-each of its pins and they count as changed; the nets found in one DEF only
-are reported, with how many of them have the same connections as a net of
-the other DEF (renamed). The bound is the limit's share of the base's
-instances, rounded down, as eco/instance_count.py derives it.
-
-A metal-only change adds, removes and resizes no cell: an instance in one DEF
-only, or whose master differs, fails the count too (taps and fill in one DEF
-only are reported, not judged). SPECIALNETS are power and are not read.
-
-Anything that cannot be read fails: a missing file, a DEF without a
-COMPONENTS or NETS section, a component or net entry that is not
-`- NAME MASTER ...` or `- NAME ( INST PIN ) ( PIN PORT ) ... [+ ...] ;`,
-counts that differ from the section headers, a net naming an instance that
-COMPONENTS lacks, or a pin on two nets.
-"""
 import argparse
 import math
 import re
@@ -199,7 +174,7 @@ def listing(title, lines):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser = argparse.ArgumentParser(description="instances whose pin connections differ between two routed DEFs")
     parser.add_argument("base_def")
     parser.add_argument("changed_def")
     parser.add_argument("--limit-percent", type=float, default=3.0)
@@ -233,11 +208,13 @@ def main():
         changed.append(f"{name} {change_masters[name]}  " + "; ".join(
             f"{pin}: {before.get(pin, '(open)')} -> {after.get(pin, '(open)')}" for pin in pins))
 
+    # A net is known by its name, so a renamed net's pins count as changed.
     nets_base_only = set(base_nets) - set(change_nets)
     nets_change_only = set(change_nets) - set(base_nets)
     moved_keys = {change_nets[net] for net in nets_change_only}
     renamed = sum(1 for net in nets_base_only if base_nets[net] in moved_keys)
 
+    # the bound is rounded down, as eco/instance_count.py derives it
     total = len(base)
     count = len(changed)
     share = 100.0 * count / total

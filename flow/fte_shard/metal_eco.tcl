@@ -1,10 +1,3 @@
-# The late change as a metal-only ECO on the routed spare base (the Jerboa-FTE
-# plan, Spare cells and a metal-only late change). The changed cones, found by
-# comparing the base's routed netlist with the patched synthesis, are rebuilt
-# from spare gates within reach; each gate that the change leaves without a
-# load is disconnected (output open, inputs on the nearest cluster's tie net)
-# and stays in place; only the nets whose pins changed are routed again. No
-# cell is added, removed, moved or resized, and fill and taps stay.
 source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/fte_shard_spare/setup.tcl"}]
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl

@@ -1,8 +1,3 @@
-# The macros' setup and hold times are checks of their one typical view,
-# which no cell-delay derate touches. The setup checks are scaled here with a
-# check derate of the session's own, an estimate, and the hold checks keep the
-# Liberty value.
-
 source flow/lib/flow.tcl
 
 foreach name {SRAM_BUILD SRAM_SDC SRAM_CORNER SRAM_RATIO SRAM_LABEL SRAM_OUT} {

@@ -1,19 +1,3 @@
-# Spare cells: clusters of unused gates and a scan flip-flop, placed and fixed
-# before global placement (the Jerboa-FTE plan, Spare cells and a metal-only
-# late change).
-#
-# Each cluster is named spare_<k>_* and stands on the rows nearest its site,
-# its cells side by side from the site's west end, the tie cell first. Every
-# input of a spare gate is on the cluster's tie-low net and every gate output
-# is open. The spare flip-flop is a scan flip-flop like the others: clock on
-# the clock port's net (the tree takes it as a sink), scan enable on the scan
-# enable port, scan input and output left to the chain stitching, and only its
-# data input on the tie net. Once the chains are stitched, hold_spares holds
-# the cells and tie nets (dont_touch), so that repair keeps them as they are.
-# The spare flip-flops leave the clock net while the tree is built and then
-# join the leaf nearest each: as sinks of their own they changed the tree's
-# clustering, which took 480 more hold buffers.
-
 # the free sites of a row as {start end} pairs in database units, taps and
 # cells already placed aside
 proc spare_row_gaps {row} {
@@ -108,6 +92,7 @@ proc insert_spares {sites cells tie flop clock enable} {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
         set pin [$mterm getName]
+        # the spare flip-flop is stitched into a chain like the others
         if {$master_name eq $flop} {
           switch $pin {
             CLK {$iterm connect $clock_net}
@@ -134,6 +119,8 @@ proc insert_spares {sites cells tie flop clock enable} {
 }
 
 # holds every spare cell and tie net, found by name
+# Called once the chains are stitched, so that repair leaves the spares as
+# they are.
 proc hold_spares {} {
   set block [ord::get_db_block]
   set cells 0
@@ -154,6 +141,8 @@ proc hold_spares {} {
 }
 
 # the spare flip-flops' clock pins, taken off the clock net before the tree
+# As sinks of their own they changed the tree's clustering, which took 480
+# more hold buffers, so they join the nearest leaf after the build.
 proc detach_spare_clocks {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
