@@ -13,6 +13,7 @@ PYTHON ?= python3
 -include flow/spare_top.mk
 -include flow/spare_checks.mk
 -include flow/handoff_spare.mk
+-include flow/low_power.mk
 -include flow/release.mk
 
 .PHONY: help cases model-selftest model lock ci signoff handoff

@@ -9,11 +9,18 @@ estimate_parasitics -placement
 # The tree builder puts macros on a tree of their own, balanced apart from the
 # registers, so their pins are taken off before the build and hung on the
 # register tree after it.
+# Where the SRAMs have clock gates, the gate's clock input comes off instead,
+# and the gate later takes the place of the SRAM's own clock buffer.
 set sram_clocks {}
 foreach inst [block_instances $macro_masters] {
   set pin [$inst findITerm clk]
-  lappend sram_clocks $pin
-  $pin disconnect
+  set input $pin
+  if {$sram_clock_gate_master ne ""} {
+    set input [[[[$pin getNet] getFirstOutput] getInst] findITerm CLK]
+    [$pin getNet] setSigType CLOCK
+  }
+  lappend sram_clocks [list $pin $input]
+  $input disconnect
 }
 
 # tree
@@ -47,7 +54,8 @@ for {set index 0} {$index < [llength $free_nets]} {incr index} {
 
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set count 0
-foreach pin $sram_clocks {
+foreach item $sram_clocks {
+  lassign $item pin input
   lassign [$pin getAvgXY] found x y
   set best {}
   set best_distance inf
@@ -79,15 +87,21 @@ foreach pin $sram_clocks {
   }
 
   set macro [$pin getInst]
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$count]
-  set net [odb::dbNet_create $block sram_clock_$count]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
+  if {$sram_clock_gate_master ne ""} {
+    set buffer [$input getInst]
+    $buffer swapMaster [[ord::get_db] findMaster $sram_clock_gate_master]
+    $input connect $source
+  } else {
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$count]
+    set net [odb::dbNet_create $block sram_clock_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+  }
   set macro_box [$macro getBBox]
   if {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax])} {
-    set buffer_x [expr {[$macro_box xMin] - [dbu 2.0] - [$buffer_master getWidth]}]
+    set buffer_x [expr {[$macro_box xMin] - [dbu 2.0] - [[$buffer getMaster] getWidth]}]
   } else {
     set buffer_x [expr {[$macro_box xMax] + [dbu 2.0]}]
   }

@@ -42,3 +42,5 @@ set fillers [cell_names $filler_names $layout_vts]
 # clock tree
 # the SRAMs' own clock buffers are fed this many levels above the nearest leaf
 set sram_clock_lead 2
+# the master of a clock gate in front of each SRAM, none in release 1.0
+set sram_clock_gate_master {}
