@@ -135,6 +135,13 @@ of a slot entry. A LOOKUP, and an INSERT, UPDATE or DELETE that acts on the
 stash or returns EXISTS, FULL or MISS, writes no metadata. Operations on the
 mover buffer (see Mover) change the buffer and write no macro.
 
+In the low-power grade (``fte_shard_lp``) a macro's clock pulses only on edges
+at which its ``ce`` is high. Each macro's clock passes a clock gate whose enable
+is the register that drives the macro's ``ce``, and the gate is open while
+``scan_en`` is high. The other configurations clock every macro on every edge.
+Because a gate stuck open changes nothing at the ports, an assertion beside each
+gate checks the rule in every testbench run outside reset.
+
 Mover
 -----
 

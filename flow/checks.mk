@@ -87,7 +87,7 @@ define xprop
 @mkdir -p $(XPROP_OUT)/$(1)
 $(call require,$(2),xcheck $(1))
 @$(PYTHON) flow/checks/lvt_models.py --models $(CELL_MODELS) --netlist $(2) --output $(XPROP_OUT)/$(1)/lvt_cells.v
-@$(call check_sim,xcheck_tb,$(CELL_MODELS) $(XPROP_OUT)/$(1)/lvt_cells.v,$(MACRO_MODELS) $(2) tests/xcheck_tb.sv) \
+@$(call check_sim,xcheck_tb,$(CELL_MODELS) $(XPROP_OUT)/$(1)/lvt_cells.v,$(MACRO_MODELS) $(2) tests/xcheck_tb.sv,$(XPROP_DEFINES)) \
   > $(XPROP_OUT)/$(1)/simulation.log 2>&1; status=$$?; \
   grep "xcheck: " $(XPROP_OUT)/$(1)/simulation.log | sed 's/^/$(1): /' || tail -3 $(XPROP_OUT)/$(1)/simulation.log; \
   if [ $$status -ne 0 ] || ! grep -q "^xcheck: PASS" $(XPROP_OUT)/$(1)/simulation.log; then echo "xcheck $(1): FAIL"; exit 1; fi
@@ -208,6 +208,9 @@ test-own-checks:
 	@status=0; $(MAKE) --no-print-directory -f flow/checks.mk check-xprop-rtl XPROP_RTL=$(CASES)/xcheck_fte_top.sv \
 	  XPROP_OUT=$(CASES_OUT)/xprop > $(CASES_OUT)/xprop.log 2>&1 || status=$$?; \
 	  $(call expect_check_failure,$(CASES_OUT)/xprop.log,FAIL.req0_ready)
+	@status=0; $(MAKE) --no-print-directory -f flow/checks.mk check-xprop-rtl XPROP_RTL="rtl/fte_clock_gate.sv $(CASES)/xcheck_macro_clock.sv" \
+	  XPROP_DEFINES=XCHECK_MACRO_CLOCKS XPROP_OUT=$(CASES_OUT)/xprop_macro_clock > $(CASES_OUT)/xprop_macro_clock.log 2>&1 || status=$$?; \
+	  $(call expect_check_failure,$(CASES_OUT)/xprop_macro_clock.log,xcheck:.FAIL.4.control.outputs.unknown)
 	@status=0; FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=$(CASES_OUT)/flat_timing FLAT_BUILD=$(BUILD) \
 	  FLAT_TOP_NETLIST=$(CASES)/flat_top.v FLAT_TOP_SPEF=$(CASES)/flat_top.spef \
 	  FLAT_SHARD_NETLIST=$(CASES)/flat_shard.v FLAT_SHARD_SPEF=$(CASES)/flat_shard.spef FLAT_SDC=$(CASES)/flat_tight.sdc \

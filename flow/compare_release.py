@@ -8,8 +8,9 @@ import os
 import struct
 import sys
 
-# The ECO top keeps the top's own layout, so it has no netlist of its own and
-# only its DEF and the GDS merged around the ECO shard are compared.
+# The ECO and spare tops keep the top's own layout, so they have no netlist of
+# their own and only their DEF and the GDS merged around their shard are
+# compared. The spare base takes release 1.0's synthesis, compared there.
 LEVELS = {
     "fte_shard": ["1_synth.v", "6_final.v", "6_final.def", "6_final.gds"],
     "fte_shard_eco": ["1_synth.v", "6_final.v", "6_final.def", "6_final.gds"],
@@ -17,6 +18,10 @@ LEVELS = {
     "fte_top_eco": ["6_final.def", "6_final.gds"],
     "fte_shard_1g2": ["1_synth.v", "6_final.v", "6_final.def", "6_final.gds"],
     "fte_top_1g2": ["1_synth.v", "6_final.v", "6_final.def", "6_final.gds"],
+    "fte_shard_spare": ["6_final.v", "6_final.def", "6_final.gds"],
+    "fte_shard_spare_eco": ["6_final.v", "6_final.def", "6_final.gds"],
+    "fte_top_spare": ["6_final.def", "6_final.gds"],
+    "fte_top_spare_eco": ["6_final.def", "6_final.gds"],
 }
 RELEASE_1_0 = ["fte_shard", "fte_shard_eco", "fte_top", "fte_top_eco"]
 

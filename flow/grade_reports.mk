@@ -101,7 +101,8 @@ grade-macro-estimate:
 # SRAM inputs: label, routed shard and constraints of each row
 GRADE_SRAM_SHARDS ?= release_1.0:$(BUILD)/fte_shard:constraints/fte_shard.func.sdc \
   fte_shard_1g2:$(BUILD)/fte_shard_1g2:constraints/fte_shard_1g2.func.sdc \
-  fte_shard_spare:$(BUILD)/fte_shard_spare:constraints/fte_shard.func.sdc
+  fte_shard_spare:$(BUILD)/fte_shard_spare:constraints/fte_shard.func.sdc \
+  fte_shard_lp:$(BUILD)/fte_shard_lp:constraints/fte_shard.func.sdc
 GRADE_SRAM_REPORT = $(GRADE_REPORTS)/sram_inputs.txt
 
 # A shard whose files are missing, or whose session stops or leaves out its

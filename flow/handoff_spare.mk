@@ -6,9 +6,10 @@ HANDOFF ?= build/handoff
 SPARE_VIEW_CORNERS = slow typical fast
 HANDOFF_SPARE_FILES =
 
-# spare_shard_handoff CONFIGURATION
-# Both shards are built under the spare setup with release 1.0's constraints,
-# so their SDC are written under the same, each with its own clock tree.
+# spare_shard_handoff CONFIGURATION, SETUP
+# The shards are built under the spare setup (or the low-power grade's, which
+# adds to it) with release 1.0's constraints, so their SDC are written under
+# the same, each with its own clock tree.
 define spare_shard_handoff
 HANDOFF_SPARE_FILES += $(addprefix $(HANDOFF)/$(1)/,6_final.v 6_final.spef 6_final.gds pin_order.txt fte_shard.lef \
   $(foreach corner,$(SPARE_VIEW_CORNERS),fte_shard_$(corner).lib) \
@@ -28,8 +29,8 @@ $(HANDOFF)/$(1)/pin_order.txt: $(BUILD)/$(1)/6_final.odb flow/pin_order.py
 	$$(PYTHON) flow/pin_order.py --def $(BUILD)/$(1)/6_final.def --output $$@
 
 $(HANDOFF)/$(1)/$(1).%.sdc: $(BUILD)/$(1)/6_final.odb constraints/fte_shard.func.sdc constraints/fte_shard.shift.sdc \
-  flow/handoff/write_sdc.tcl flow/fte_shard_spare/setup.tcl flow/fte_shard/setup.tcl $$(FLOW_LIBRARY)
-	$$(call write_handoff_sdc,$(1),$$*,HANDOFF_SETUP=flow/fte_shard_spare/setup.tcl HANDOFF_CONSTRAINTS=constraints/fte_shard)
+  flow/handoff/write_sdc.tcl $(2) flow/fte_shard_spare/setup.tcl flow/fte_shard/setup.tcl $$(FLOW_LIBRARY)
+	$$(call write_handoff_sdc,$(1),$$*,HANDOFF_SETUP=$(2) HANDOFF_CONSTRAINTS=constraints/fte_shard)
 
 $(HANDOFF)/$(1)/$(1)_budget.%.sdc: $(HANDOFF)/$(1)/$(1).%.sdc flow/handoff/budget.py
 	$$(call budget_sdc,$(1),constraints/fte_shard.*.sdc)
@@ -71,14 +72,17 @@ $(HANDOFF)/$(1)/$(1).%.sdc: $(BUILD)/fte_top/6_final.odb constraints/fte_top.fun
 	  HANDOFF_SETUP=flow/fte_top/setup.tcl HANDOFF_CONSTRAINTS=constraints/fte_top)
 endef
 
-$(eval $(call spare_shard_handoff,fte_shard_spare))
-$(eval $(call spare_shard_handoff,fte_shard_spare_eco))
+$(eval $(call spare_shard_handoff,fte_shard_spare,flow/fte_shard_spare/setup.tcl))
+$(eval $(call spare_shard_handoff,fte_shard_spare_eco,flow/fte_shard_spare/setup.tcl))
 $(eval $(call spare_top_handoff,fte_top_spare,fte_shard_spare))
 $(eval $(call spare_top_handoff,fte_top_spare_eco,fte_shard_spare_eco))
+$(eval $(call spare_shard_handoff,fte_shard_lp,flow/fte_shard_lp/setup.tcl))
+$(eval $(call spare_top_handoff,fte_top_lp,fte_shard_lp))
 
 # load check of every new SDC and budget file, with the views that it belongs to
 HANDOFF_SPARE_CHECKS = $(call shard_checks,fte_shard_spare,LVT.RVT) $(call shard_checks,fte_shard_spare_eco,LVT.RVT) \
-  $(call top_checks,fte_top_spare,fte_shard_spare,LVT.RVT) $(call top_checks,fte_top_spare_eco,fte_shard_spare_eco,LVT.RVT)
+  $(call top_checks,fte_top_spare,fte_shard_spare,LVT.RVT) $(call top_checks,fte_top_spare_eco,fte_shard_spare_eco,LVT.RVT) \
+  $(call shard_checks,fte_shard_lp,LVT.RVT) $(call top_checks,fte_top_lp,fte_shard_lp,LVT.RVT)
 HANDOFF_CHECKS += $(HANDOFF_SPARE_CHECKS)
 
 .PHONY: handoff-spare check-handoff-spare

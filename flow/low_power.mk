@@ -100,3 +100,14 @@ lp-bench: $(LP_SOURCE)/patched
 	  grep -q "BENCH PASS" $$log || status=1; \
 	  echo "$$test: $$(grep -o "BENCH [A-Z]*" $$log | tail -1)"; \
 	done; exit $$status
+
+# instance power by group from the sign-off runs' power reports: release 1.0's
+# shard, the spare base (the grade's setup without the gates) and the grade
+LP_POWER_REPORTS = release_1.0:$(BUILD)/signoff/fte_shard fte_shard_spare:$(BUILD)/signoff/fte_shard_spare \
+  fte_shard_lp:$(BUILD)/signoff/fte_shard_lp
+
+.PHONY: lp-power-groups
+lp-power-groups:
+	@mkdir -p $(BUILD)/lp
+	$(PYTHON) flow/power_groups.py $(foreach report,$(LP_POWER_REPORTS),--report $(word 1,$(subst :, ,$(report))) \
+	  $(word 2,$(subst :, ,$(report)))/power/instances.tsv) | tee $(BUILD)/lp/power_groups.txt

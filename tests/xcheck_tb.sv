@@ -13,6 +13,11 @@ module xcheck_tb;
   // checks begin once both minimum reset lengths (8 core_clk, 4 hclk cycles) have passed
   localparam int CHECK_FROM = 12;
   localparam int RUN_CYCLES = 600;
+`ifdef XCHECK_MACRO_CLOCKS
+  localparam int MACRO_CLOCKS = 20;
+`else
+  localparam int MACRO_CLOCKS = 0;
+`endif
 
   logic        core_clk = 1'b0;
   logic        hclk = 1'b0;
@@ -127,8 +132,8 @@ module xcheck_tb;
     hresetn = 1'b1;
     repeat (RUN_CYCLES) @(negedge core_clk);
 
-    $display("xcheck: %0d samples of %0d control outputs, from core cycle %0d of reset to %0d cycles after it",
-             samples, 6 + 16, CHECK_FROM, RUN_CYCLES);
+    $display("xcheck: %0d samples of %0d control outputs and %0d macro clock pins, from core cycle %0d of reset to %0d cycles after it",
+             samples, 6 + 16, MACRO_CLOCKS, CHECK_FROM, RUN_CYCLES);
     if (ready_cycle < 0) begin
       $display("xcheck: the request lanes were not both ready by the end");
     end else begin
@@ -147,3 +152,24 @@ module xcheck_tb;
   end
 
 endmodule
+
+// The macros' clock pins, sampled a quarter period after each rising edge,
+// where a clock gate with an unknown enable shows as unknown; with
+// XCHECK_MACRO_CLOCKS each macro counts as a control output.
+module xcheck_macro_clock (
+  input logic clk
+);
+
+  always @(posedge xcheck_tb.core_clk) begin
+    #(xcheck_tb.CORE_PERIOD / 4);
+    if (xcheck_tb.checking) begin
+      xcheck_tb.note_unknown($sformatf("%m"), clk);
+    end
+  end
+
+endmodule
+
+`ifdef XCHECK_MACRO_CLOCKS
+bind fakeram_256x128 xcheck_macro_clock u_xcheck_clock (.clk (clk));
+bind fakeram7_256x32 xcheck_macro_clock u_xcheck_clock (.clk (clk));
+`endif

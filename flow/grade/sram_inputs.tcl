@@ -49,6 +49,10 @@ if {[string trim $unclocked] ne ""} {
   error "sram_inputs: registers without a clock: [lindex [split [string trim $unclocked] \n] 0]"
 }
 
+# mean insertion delay at the registers, which the top's tree was balanced to
+puts [format "sram_inputs: %s %s mean insertion delay of core_clk at the registers: %.1f ps" \
+        $label [dict get {slow SS fast FF} $corner] [mean_clock_arrival core_clk $corner]]
+
 # every input of the five macros but the clock
 set macros [get_cells -quiet [lmap inst [block_instances $macro_masters] { $inst getName }]]
 if {[llength $macros] != 5} {

@@ -27,6 +27,8 @@ from compare_release import Unreadable, compare_gds  # noqa: E402
 DESCRIPTIONS = [
     ("fte_top_spare*/6_final.v", "routed netlist, release 1.0's top kept as built"),
     ("fte_top_spare*/6_final.spef", "parasitics of the routed layout, release 1.0's top kept as built"),
+    ("fte_top_lp/6_final.v", "routed netlist, release 1.0's top kept as built"),
+    ("fte_top_lp/6_final.spef", "parasitics of the routed layout, release 1.0's top kept as built"),
     ("*/6_final.gds", "layout, GDS (SRAM cells empty, see above)"),
     ("*/6_final.v", "routed netlist"),
     ("*/6_final.spef", "parasitics of the routed layout, one extraction for every corner"),
@@ -104,8 +106,10 @@ def level_views(level, release):
 # shard, and release 1.0's top kept around each. The top was routed against
 # release 1.0's shard abstract and stays as built, so the views in SPARE_KEPT
 # must equal release 1.0's.
+# The low-power grade's shard and top are laid out the same way.
 SPARE_LEVELS = {"fte_shard_spare": "fte_shard", "fte_shard_spare_eco": "fte_shard",
-                "fte_top_spare": "fte_top", "fte_top_spare_eco": "fte_top"}
+                "fte_top_spare": "fte_top", "fte_top_spare_eco": "fte_top",
+                "fte_shard_lp": "fte_shard", "fte_top_lp": "fte_top"}
 SPARE_KEPT = {"fte_shard": ("fte_shard.lef", "pin_order.txt"),
               "fte_top": ("fte_top.lef", "pin_order.txt", "6_final.v", "6_final.spef")}
 LATENCY = re.compile(r"^# (\S+) mean insertion delay: (\S+) ps at SS, (\S+) ps at FF$")
