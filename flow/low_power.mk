@@ -82,7 +82,7 @@ fte_shard_lp-route: $(LP_BUILD)/5_route.odb
 fte_shard_lp-final: $(LP_BUILD)/6_final.odb
 fte_shard_lp-abstract: $(LP_VIEWS)
 fte_top_lp: $(addprefix $(LP_TOP_BUILD)/,$(SPARE_TOP_KEPT) 6_final.gds) $(call spare_top_views,$(LP_BUILD))
-lp-flows: fte_shard_lp-final fte_shard_lp-abstract fte_top_lp
+lp-flows: fte_shard_lp-final fte_shard_lp-abstract fte_top_lp lp-picture
 
 # the locked testbench on the grade's RTL, one run a case file, with the
 # macro gates' assertions in
@@ -111,3 +111,12 @@ lp-power-groups:
 	@mkdir -p $(BUILD)/lp
 	$(PYTHON) flow/power_groups.py $(foreach report,$(LP_POWER_REPORTS),--report $(word 1,$(subst :, ,$(report))) \
 	  $(word 2,$(subst :, ,$(report)))/power/instances.tsv) | tee $(BUILD)/lp/power_groups.txt
+
+# the routed grade with its macro clock gates (red) and spare clusters (blue) marked
+LP_PICTURE_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  fakeram_256x128.lef fakeram7_256x32.lef)
+$(LP_BUILD)/6_final_marked.png: $(LP_BUILD)/6_final.odb flow/marked_picture.py
+	$(PYTHON_EXE) flow/marked_picture.py --gds $(LP_BUILD)/6_final.gds --def $(LP_BUILD)/6_final.def \
+	  $(addprefix --lef ,$(LP_PICTURE_LEFS)) --mark '*u_clock_gate.u_icg' '#ff0000' --mark 'spare_*' '#0000ff' --output $@
+.PHONY: lp-picture
+lp-picture: $(LP_BUILD)/6_final_marked.png
