@@ -6,7 +6,8 @@ through it. Every fault below was shown with its failing case, and the
 Jerboa-FTE plan carries each fix.
 R1 to R10 come from the review of the first plan, S1 to S5 from the review
 of the fixed plan, G1 to G5 from the review of the 1.2 GHz speed grade, and E1
-to E4 from the review of the spare-cell base and the metal-only late change. A
+to E4 from the review of the spare-cell base and the metal-only late change,
+and L1 and L2 from the review of the low-power grade. A
 covering run is named as a testbench run
 (``+test=NAME``), a model run of ``model/murphi/run_models.sh``, an RTL
 assertion or a layout check. A row that names a run states what must show the
@@ -141,3 +142,13 @@ fix, and the run records say whether it did.
      - minor
      - Spares about 1% of the instances (168), the cluster's area stated in the plan (1.53 um2), and the spare base held to 53.5 to 54.5% by the targets check.
      - the targets check on the routed spare base (``make spare-own-checks``)
+   * - L1
+     - The plan ORs every clock gate's enable with its domain's reset. A macro gate built that way is open during reset while the ``ce`` register is already 0, so the macro clock pulses with ``ce`` low on the second reset edge and the assertion that checks the gate fires in every run. Built without the reset term, it breaks the stated rule silently.
+     - minor
+     - The macro gates are the one exception to the reset term, because the macros hold no reset state and the clear after reset raises the meta macro's ``ce`` itself. The assertion is checked outside reset.
+     - every testbench run of the grade with the assertions in (``make lp-bench``, all eleven case files, the resets run among them), where a gate held open failed the workload run 17,486 times; the four-state simulation of the grade's RTL, synthesized and routed netlists with the 20 macro clock pins counted (``make lp-own-checks``), and its bad input in ``make test-own-checks``
+   * - L2
+     - The saving was given as about 7.5 mW a shard, which is the power left, not the power saved. About 2.8 macro clocks still pulse in an average cycle, so the saving is about 6.6 mW a shard and 26 mW an engine. The top's goal (143.5 mW) is 143.44 mW rounded up, which the plan did not say.
+     - minor
+     - Estimate corrected and the goals' derivation stated. The shard goal keeps about 2.6 mW of margin on the estimate.
+     - sign-off ``goals`` of ``fte_shard_lp`` and ``fte_top_lp`` (27.85 and 118.84 mW in their recorded runs) and the power report by group before and after (``make lp-power-groups``, run record: Low-power grade)

@@ -308,6 +308,42 @@ resized, so the LEF abstract, the pin order, the placement and the clock tree
 stay the base's. The spare flip-flops are not used by the change and stay in
 the chains.
 
+Low-power grade
+---------------
+
+``fte_shard_lp`` is the 1.1 GHz shard with a clock gate in front of each SRAM
+macro, so that a macro's clock pulses only on edges at which its ``ce`` is high
+(the Jerboa-FTE plan, Low-power grade: gated macro clocks). It keeps release
+1.0's constraints, outline, pins, pin order, macro placements and power grid,
+and the spare base's 14 clusters. ``fte_top_lp`` is release 1.0's top layout
+as built, timed with the grade's shard views, with the GDS merged again around
+the grade's shard. Its ports and behaviour at every port are those of release
+1.0 with the late change.
+
+.. list-table:: Low-power grade, sign-off runs recorded in ``runs/signoff.csv``
+   :header-rows: 1
+
+   * - Figure
+     - Shard
+     - Top (four shards and the spine)
+   * - sign-off power (TT, workload activity, SRAM static figures included)
+     - 27.85 mW (release 1.0: 37.99 mW)
+     - 118.84 mW (release 1.0: 159.40 mW)
+   * - mean insertion delay of ``core_clk`` at the registers
+     - 209.4 ps at SS, 124.0 ps at FF (release 1.0: 211.4 and 129.9 ps)
+     - release 1.0's tree, kept
+
+The power figures rest on the kit's SRAM view, which charges every clock edge
+whatever ``ce`` is, so they are estimates. The top's tree stays as release 1.0
+built it, so the grade's shard arrives 2.0 ps earlier at SS and 5.9 ps earlier
+at FF than the shard that tree was balanced to; flat timing across both levels
+passes with hold +8.8 ps at FF. In scan shift the gates are open
+(``scan_en`` high), so the macros clock on every shift edge.
+
+``make handoff`` writes the grade's views in ``build/handoff/fte_shard_lp`` and
+``fte_top_lp``, the same set as for the spare configurations, and the listing
+states which equal release 1.0's.
+
 Clocks and resets at the boundary
 ---------------------------------
 

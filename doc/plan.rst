@@ -915,3 +915,110 @@ metal-only change adds and removes none, so ``eco/connection_count.py``
 counts the instances with any changed pin connection between the spare base's
 routed DEF and the change's, taps and fill aside, and fails above 3% of the
 base's instances (``make eco-spare-count``).
+
+Low-power grade: gated macro clocks
+-----------------------------------
+
+The five macros of a shard take ``core_clk`` on every edge, and the kit's SRAM
+view charges 1.345 pJ on each clock edge whatever ``ce`` is, about 2.96 mW a
+macro at 909 ps. Release 1.3 adds a low-power grade of the 1.1 GHz engine,
+``fte_shard_lp`` and ``fte_top_lp``, in which each macro's clock is gated with
+its chip enable. Its goals are a shard at most 34.0 mW and a top at most
+143.5 mW of sign-off power. The shard's goal is release 1.0's 37.99 mW less
+about 10.5%, and the top's is the spine's 7.44 mW plus four shards at
+34.0 mW, 143.44 mW, rounded up. The plan estimated about 2.8 macro clocks in an
+average cycle of the workload and a saving of about 6.6 mW a shard. All power
+figures rest on the kit's SRAM view and are estimates.
+
+The shard's source is the frozen RTL with the late change and then the
+grade's patch (``eco/low_power.patch``) applied to a copy. Each SRAM wrapper
+gets an ``fte_clock_gate`` whose enable is the ``ce`` register and whose test
+enable is ``scan_en``. The macro gates are the one exception to the reset term
+in a gate's enable, because the macros hold no reset state and the clear after
+reset raises the meta macro's ``ce`` itself. An assertion beside each gate
+checks that the macro clock pulses only with ``ce`` high, outside reset and
+with ``scan_en`` low.
+
+Layout
+~~~~~~
+
+The grade's shard is synthesized against release 1.0's constraints and laid
+out by release 1.0's stage scripts under its own setup
+(``flow/fte_shard_lp/setup.tcl``), which adds to the spare base's. The gate
+takes the place of release 1.0's SRAM clock buffer beside the macro's clock
+pin, fed from the free-running tree, and the tree builder does not see it.
+Three settings differ from the spare base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Spare base
+     - Grade
+     - Reason
+   * - gate master
+     - none (BUFx12f buffer)
+     - ICGx5 (LVT)
+     - synthesis gives ICGx1, whose edge at the SRAM was 290 ps at SS against the SRAM's 227 ps limit
+   * - ``sram_clock_lead``
+     - 2 levels above the leaf
+     - 3
+     - at 2 the gate's edge came about 14 ps after the buffer's and hold repair added about 550 buffers on the SRAM inputs
+   * - delay cells (HB*)
+     - barred
+     - free for hold repair
+     - the grade read 54.50% with lead 3 alone, at the band's ceiling; with them it reads 54.0%
+
+The top keeps release 1.0's layout and is re-timed with the grade's shard
+views and merged again, as the spare tops are.
+
+Power by group
+~~~~~~~~~~~~~~
+
+Instance power of the sign-off runs' power reports (``power/instances.tsv``),
+without the SRAMs' static figures (17.5 mW a shard), by ``make
+lp-power-groups``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0
+     - Spare base
+     - Grade
+   * - macros
+     - 15.53 mW
+     - 15.53 mW
+     - 5.53 mW
+   * - macro clock gates
+     - none
+     - none
+     - 0.03 mW
+   * - clock tree buffers
+     - 1.43 mW
+     - 1.57 mW
+     - 1.32 mW
+   * - registers
+     - 2.53 mW
+     - 2.52 mW
+     - 2.52 mW
+   * - logic and the rest
+     - 1.00 mW
+     - 1.02 mW
+     - 0.94 mW
+   * - total
+     - 20.49 mW
+     - 20.64 mW
+     - 10.35 mW
+
+The macros clock on about a third of the workload's edges (the meta macro on
+2,683 of 7,057 in the bench's workload run), fewer than the plan's 2.8 of
+five, so the saving is about 10.1 mW a shard rather than 6.6 mW.
+
+No further register group is gated. The largest ungated groups are the
+pipeline registers of the compare, decide and index stages (0.60, 0.35 and
+0.31 mW), which load on every edge and have no common enable. The event
+counters (0.59 mW, 445 registers) have an enable per counter, so gating them
+would take 12 gates for at most the counters' clock-pin power, about 2% of the
+shard's 27.8 mW, on registers that sign-off timing and the mutants already
+cover. The stash and mover-buffer entries are gated in every release.

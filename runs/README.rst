@@ -286,8 +286,28 @@ the level without fill, in um2; utilization counts macros and taps too.
      - spare +6.0 shard, +5.4 metal-only, +10.9 tops; flat +7.0 at FF
      - 0
      - 0
-     - 14 and 8 flow outputs equal to builds of tags v1.0 and v1.1; spare base 54.4%
+     - 14 and 8 flow outputs equal to builds of commits 6029097 and bf4449e; spare base 54.4%
      - Spare-cell base and the late change as a metal-only ECO
+   * - low-power grade, runs 1 to 3: gate in place of the SRAM clock buffer, sized to ICGx5, fed 3 levels above the leaf
+     - low-power shard
+     - route, flow figures (run 2 to sign-off, every check but the record passing)
+     - +55.4, +83.7, +94.0
+     - 0
+     - +8.5, +7.5, +6.4 (run 2 sign-off +2.6)
+     - 0
+     - 0
+     - run 1 not measured, 54.8%, 54.50%, outside the band
+     - Low-power grade
+   * - low-power grade, run 4: delay cells free for hold repair
+     - low-power shard, top around it
+     - sign-off, SIGNOFF PASS (recorded)
+     - +120.0 shard, +39.4 top
+     - 0
+     - +4.1 shard, +10.9 top
+     - 0
+     - 0
+     - 2,582.5, 54.0%; power 27.85 and 118.84 mW
+     - Low-power grade
 
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 layouts of commit 8a1817d (runs of their own with ``--record``, because a
@@ -295,14 +315,18 @@ release run only compares), ``cells_changed`` recorded on the build of commit
 9869a2a, whose layouts are byte-identical to the release's, the grade's
 figures recorded on the build of commit d708c5d, and the four spare
 configurations' recorded on the build of commit d44866b, whose flow outputs
-equal those of the release commit. The ``signoff_*.txt`` files hold the
+equal those of the release commit, and the low-power grade's two recorded on
+the layouts of commit 8964390. The ``signoff_*.txt`` files hold the
 sign-off logs of release 1.2 (commit 4567bdd) for all ten configurations,
 ``own_checks.txt`` the lines of its own checks of all three releases and its
 hand-off check, ``release_compare.txt`` its comparison of release 1.0's and
-the grade's flow outputs with builds of tags v1.0 and v1.1, and
+the grade's flow outputs with builds of commits 6029097 and bf4449e, and
 ``handoff_manifest.txt`` its hand-off listing. The pictures
 ``fte_*_place.png`` and ``fte_*_final.png`` are of the placed and routed shard
 and top of release 1.0, ``fte_top_1g2_final.png`` of the grade's routed top in
 release 1.1, and ``fte_shard_spare_final.png`` of the routed spare base in
 release 1.2, drawn by the flow's picture scripts and scaled to 320 pixels
-wide.
+wide. ``fte_shard_lp_final.png`` is the low-power grade's routed shard with
+its five macro clock gates in red and its spare clusters in blue, drawn by
+``make lp-picture`` from the recorded layout. ``signoff_fte_shard_lp.txt`` and
+``signoff_fte_top_lp.txt`` hold the grade's recorded sign-off runs.

@@ -45,6 +45,21 @@ fte_shard_eco,setup_slack_ns,0.101547
 fte_shard_eco,synth_cells,12496
 fte_shard_eco,timed_endpoints,17536
 fte_shard_eco,wire_length_um,153871
+fte_shard_lp,bench_cycles,7081
+fte_shard_lp,bench_lookup_latency_cycles,11
+fte_shard_lp,bench_ops_per_cycle,1.653
+fte_shard_lp,cell_area_um2,2582.45
+fte_shard_lp,core_area_um2,15992.8
+fte_shard_lp,die_area_um2,16598.4
+fte_shard_lp,excepted_endpoints,0
+fte_shard_lp,exceptions,4
+fte_shard_lp,hold_slack_ns,0.004081
+fte_shard_lp,period_ns,0.909
+fte_shard_lp,power_mw,27.8472
+fte_shard_lp,setup_slack_ns,0.120026
+fte_shard_lp,synth_cells,12548
+fte_shard_lp,timed_endpoints,17574
+fte_shard_lp,wire_length_um,153911
 fte_shard_spare,bench_cycles,7081
 fte_shard_spare,bench_lookup_latency_cycles,11
 fte_shard_spare,bench_ops_per_cycle,1.653
@@ -124,6 +139,22 @@ fte_top_eco,setup_slack_ns,0.03939
 fte_top_eco,synth_cells,15418
 fte_top_eco,timed_endpoints,26770
 fte_top_eco,wire_length_um,279366
+fte_top_lp,bench_cycles,7081
+fte_top_lp,bench_lookup_latency_cycles,11
+fte_top_lp,bench_ops_per_cycle,1.653
+fte_top_lp,cell_area_um2,3704.44
+fte_top_lp,core_area_um2,87059.4
+fte_top_lp,die_area_um2,88413
+fte_top_lp,excepted_endpoints,236
+fte_top_lp,exceptions,20
+fte_top_lp,hold_slack_ns,0.010902
+fte_top_lp,max_delays_ns,12.909
+fte_top_lp,period_ns,0.909
+fte_top_lp,power_mw,118.839
+fte_top_lp,setup_slack_ns,0.03939
+fte_top_lp,synth_cells,15418
+fte_top_lp,timed_endpoints,26770
+fte_top_lp,wire_length_um,279366
 fte_top_spare,bench_cycles,7081
 fte_top_spare,bench_lookup_latency_cycles,11
 fte_top_spare,bench_ops_per_cycle,1.653

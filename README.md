@@ -19,10 +19,21 @@ The routed top, from release 1.0 (commit 6029097).
 | Release | Commit | Signed off at |
 |---|---|---|
 | 1.0 | 6029097 | SIGNOFF PASS under the release bars for `fte_shard`, `fte_shard_eco`, `fte_top` and `fte_top_eco`, every own check passing, hand-off written and loaded; `signoff/pending` empty |
-| 1.1 | bf4449e | SIGNOFF PASS under the release bars for the four configurations of release 1.0 and for the 1.2 GHz grade's `fte_shard_1g2` and `fte_top_1g2`, every own check of both grades passing, hand-off of both grades written and loaded, release 1.0's netlists and routed DEF byte-identical to a build of tag v1.0; `signoff/pending` empty |
-| 1.2 | 4567bdd | SIGNOFF PASS under the release bars for the six configurations of releases 1.0 and 1.1 and for the spare-cell base `fte_shard_spare`, its metal-only late change `fte_shard_spare_eco` and the tops around them, `fte_top_spare` and `fte_top_spare_eco`, every own check passing, hand-off of all ten written and loaded, the flow outputs of releases 1.0 and 1.1 byte-identical to builds of tags v1.0 and v1.1; `signoff/pending` empty |
+| 1.1 | bf4449e | SIGNOFF PASS under the release bars for the four configurations of release 1.0 and for the 1.2 GHz grade's `fte_shard_1g2` and `fte_top_1g2`, every own check of both grades passing, hand-off of both grades written and loaded, release 1.0's netlists and routed DEF byte-identical to a build of commit 6029097; `signoff/pending` empty |
+| 1.2 | 4567bdd | SIGNOFF PASS under the release bars for the six configurations of releases 1.0 and 1.1 and for the spare-cell base `fte_shard_spare`, its metal-only late change `fte_shard_spare_eco` and the tops around them, `fte_top_spare` and `fte_top_spare_eco`, every own check passing, hand-off of all ten written and loaded, the flow outputs of releases 1.0 and 1.1 byte-identical to builds of commits 6029097 and bf4449e; `signoff/pending` empty |
+| 1.3 | not released | the low-power grade `fte_shard_lp` and `fte_top_lp` signed off in runs of their own at this commit's layouts (SIGNOFF PASS, `power_mw` 27.8 and 118.8 mW against 34.0 and 143.5); the release run over all twelve configurations has not been made |
 
-Release 1.2 adds a spare-cell base of the 1.1 GHz shard and makes the late
+Release 1.3 is in progress. It adds a low-power grade of the 1.1 GHz engine
+whose shard gates each SRAM macro's clock with the macro's chip enable (see the
+plan's section "Low-power grade: gated macro clocks"). Its shard and its top
+give SIGNOFF PASS with the power goals met in sign-off runs of their own
+(recorded in `runs/signoff.csv`), and its own checks pass (`runs/low_power.rst`).
+Not done: the release run (`make signoff`, `make handoff` and
+`make compare-release` over all twelve configurations from a fresh clone), so
+release 1.3 has no release commit, and CI with the grade's steps has not been
+run here. Releases 1.0 to 1.2 stay signed off at their commits.
+
+Release 1.2 added a spare-cell base of the 1.1 GHz shard and made the late
 change again on it in metal only: 168 spare cells in 14 clusters, placed and
 fixed before global placement, and the changed cones rebuilt from them with no
 cell added, removed, moved or resized (see the plan's section "Spare cells and
@@ -38,7 +49,7 @@ lines in `runs/signoff_*.txt`, own-check and hand-off lines in
 hand-off listing in `runs/handoff_manifest.txt`). Closed: every target below in
 all three releases, design-review items E1 to E4, the hand-off of the spare
 configurations, and release 1.0's 14 and the grade's 8 flow outputs equal to
-builds of tags v1.0 and v1.1 (GDS apart from the dates). Open: the weaknesses
+builds of commits 6029097 and bf4449e (GDS apart from the dates). Open: the weaknesses
 listed below; no sign-off item is pending.
 
 Release 1.1 added the 1.2 GHz grade: the frozen RTL with the late change,
@@ -82,11 +93,12 @@ Liberty views and are estimates.
 | DRC and LVS | no class beyond a stock block's | clean (sampled windows) | clean (sampled windows) | clean (sampled windows) | sign-off, both levels |
 | Flat timing across both levels | no negative slack | func setup +38.7 ps at SS and +257.0 ps at FF, hold +26.0 ps at SS and +9.6 ps at FF; shift met | func setup +32.6 ps at SS and +215.6 ps at FF, hold +11.0 ps at SS and +9.4 ps at FF; shift met | before the change func setup +38.7 ps at SS and +265.2 ps at FF, hold +19.0 ps at SS and +7.0 ps at FF; after it +38.7, +264.1, +18.9 and +7.0 ps; shift met | own check, `make check-flat-timing`, `make grade-own-checks`, `make spare-own-checks` |
 | Macro read path and SRAM inputs under the grade's derate (1.52/0.69) | estimate | +49.7 ps at 909 ps (about -26 ps if run at 833 ps) | +102.4 ps at 833 ps | SRAM inputs with the setup time scaled by 1.52: setup +136.9 ps at 909 ps, hold +19.5 ps at FF (release 1.0: +147.2 and +16.2 ps; grade: +134.3 and +17.8 ps) | `make grade-macro-estimate` |
+| Power, sign-off `power_mw` (TT, workload activity, SRAM static figures included) | shard at most 34.0 mW and top at most 143.5 mW for the low-power grade; no goal for the others | shard 37.99 mW, top 159.40 mW (after the ECO 38.00 and 159.41) | shard 41.37 mW, top 173.19 mW | spare shard 38.14 mW, after the change 38.15 mW, tops 160.01 and 160.02 mW | sign-off, `power`, recorded in `runs/signoff.csv` |
 
 Status at this commit: release 1.0's design is signed off at commit 6029097,
 both grades at release 1.1, commit bf4449e, and all ten configurations at
-release 1.2, commit 4567bdd; the commits after it change only records under
-`runs/` and documents. `signoff/pending` is empty.
+release 1.2, commit 4567bdd. The low-power grade signs off in runs of its own
+at this commit but is not released. `signoff/pending` is empty.
 
 Cell counts: the first estimates were 24,000 cells a shard and 16,000 at the
 top. The first synthesis at the largest stash depth gave 12,077 cells a shard,
@@ -99,6 +111,23 @@ first estimates: every function of the specification is in the 12,077 cells,
 and cells added only to fill a count would cost area, power and routing. The
 design holds 63,701 cells at all levels, against the first estimate of about
 110,000.
+
+Low-power grade (release 1.3, not released), from its sign-off runs recorded
+at this commit and the own checks of `make lp-own-checks`
+(`runs/low_power.rst`):
+
+| Target | Specification | Low-power grade | Run |
+|---|---|---|---|
+| Power, sign-off `power_mw` | shard at most 34.0 mW, top at most 143.5 mW | shard 27.85 mW, top 118.84 mW | sign-off `goals`, `fte_shard_lp` and `fte_top_lp` |
+| Core clock at SS, setup | 909 ps | shard +120.0 ps, top +39.4 ps | sign-off, both levels |
+| Hold at SS and FF | 8 ps uncertainty | shard +4.1 ps, top +10.9 ps | sign-off, both levels |
+| Die area | shard 16,590 to 16,610 um2, top 88,400 to 88,430 um2 | 16,598 and 88,413 um2 | sign-off `goals` |
+| Shard utilization | 53.5 to 54.5% with the spare clusters | 54.0% (8,638.3 of 15,992.8 um2) | own check, `make lp-check-targets` |
+| Mean clock insertion delay | beside release 1.0's 211.4 and 129.9 ps | 209.4 ps at SS, 124.0 ps at FF | `make grade-macro-estimate` (SRAM-input estimate) |
+| Hold into the SRAM inputs at FF | beside releases 1.0 to 1.2 (+16.2 to +19.5 ps) | +18.3 ps, an estimate on the SRAMs' typical view | `make grade-macro-estimate` |
+| Flat timing across both levels | no negative slack | func setup +38.7 ps at SS and +270.4 ps at FF, hold +23.7 ps at SS and +8.8 ps at FF; shift met | own check, `make lp-check-flat-timing` |
+| Static IR drop per rail | 3%, shared 1% shard and 2% top | VDD 0.52% + 1.17% = 1.69%, VSS 0.46% + 0.86% = 1.32% | sign-off, both levels; own check, `make lp-check-targets` |
+| Throughput, lookup latency | at least 1.6 operations per cycle, at most 13 cycles | 1.653, 11 | sign-off `bench` |
 
 ## Known weaknesses
 
@@ -166,6 +195,22 @@ design holds 63,701 cells at all levels, against the first estimate of about
   builds, which holds while the spare setup adds only the clusters.
 - The SRAM-input estimate names and leaves out 16 write-data pins of the
   metadata SRAM, which are tied off and so untimed.
+- Low-power grade: the release run over all twelve configurations was not
+  made, so release 1.3 is not released, and CI has not been run here with the
+  grade's steps (its lock, bench and testbench runs, its flow through
+  placement and early sign-off, about two minutes when run alone).
+- Low-power grade: the signoff command's testbench runs in Verilator, and it
+  was not checked whether a failed macro-gate assertion fails it there; the
+  assertion was seen to fail a `make lp-bench` run with a gate held open
+  (17,486 failures), and `make lp-bench` runs in CI and in `make signoff`.
+- Low-power grade: its sign-off hold is +4.1 ps at FF, on an input port
+  path, against release 1.0's +8.5 ps; flat timing reads +8.8 ps at FF.
+- Low-power grade: its layout frees the platform's delay cells (HB*) for
+  hold repair, which release 1.0's setup bars with the other smallest sizes;
+  2,076 of them stand in the routed shard. The power saving rests on the
+  kit's SRAM view, which charges every clock edge whatever `ce` is, so it is
+  an estimate.
+- Low-power grade: no further register group was gated (see the plan).
 - The Murphi models leave out the spine, response back-pressure, ages,
   counters, FULL, resets and levels above 2 (`model/murphi/README.rst`).
 
@@ -183,16 +228,21 @@ sign-off runs; the spare base's part took about a minute of it. The release
 commit differs from 44d4c0b only in records under `runs/` and documents.
 `make signoff` rebuilds every configuration from a clean checkout to GDS, one
 flow after another, runs the sign-off command with its release bars (no item
-may be open) on the five shard configurations side by side and then on the
-five tops, and then the project's own checks (`make own-checks`, flat timing
-again after the ECO, `make grade-own-checks`, `make spare-own-checks`, and the
+may be open) on the six shard configurations side by side at 2 threads each
+and then on the six tops, three at a time at 5 threads, and then the project's own checks (`make own-checks`, flat timing
+again after the ECO, `make grade-own-checks`, `make spare-own-checks`,
+`make lp-own-checks`, `make lp-bench`, `make lp-power-groups`, and the
 grade's macro-path, SRAM-input and path-class reports). `make signoff-spare`
 does the same for the four spare configurations alone. The sign-off command's
 figures are recorded in `runs/signoff.csv` by runs of their own, because a
 release run only compares against the record. `make compare-release
-RELEASE_REFERENCE=DIR GRADE_REFERENCE=DIR` compares release 1.0's and the
-grade's netlists, routed DEF and GDS with builds of tags v1.0 and v1.1 (the
-flows alone suffice there). `make handoff` writes the hand-off views of every
+RELEASE_REFERENCE=DIR GRADE_REFERENCE=DIR SPARE_REFERENCE=DIR` compares the
+netlists, routed DEF and GDS of release 1.0, of the 1.2 GHz grade and of release
+1.2's spare configurations with builds of commits 6029097, bf4449e and 4567bdd
+(the flows alone suffice there). `make signoff-lp` builds and signs off only
+the low-power grade, with its own checks (`make lp-own-checks`), its testbench
+runs with the macro gates' assertions in (`make lp-bench`) and its power report
+by group (`make lp-power-groups`). `make handoff` writes the hand-off views of every
 configuration to `build/handoff` with a listing, `MANIFEST.txt` (see the
 integration notes), and fails if a hand-off SDC does not load on its own. Its
 GDS files hold the SRAM macros (`fakeram_256x128`, `fakeram7_256x32`) as empty
