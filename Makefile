@@ -61,7 +61,7 @@ ci: model-selftest
 	signoff run signoff/fte_shard_spare.toml --early build/fte_shard_spare/3_place.def --out $(CI_OUT)/fte_shard_spare.early -j $(CI_JOBS)
 	$(MAKE) lp-rtl fte_shard_lp-place
 	signoff run signoff/fte_shard_lp.toml --only lock,bench --out $(CI_OUT)/fte_shard_lp -j $(CI_JOBS)
-	signoff run signoff/fte_top_lp.toml --only lock --out $(CI_OUT)/fte_top_lp -j $(CI_JOBS)
+	signoff run signoff/fte_top_lp.toml --only lock,design --out $(CI_OUT)/fte_top_lp -j $(CI_JOBS)
 	$(MAKE) lp-bench
 	signoff run signoff/fte_shard_lp.toml --early build/fte_shard_lp/3_place.def --out $(CI_OUT)/fte_shard_lp.early -j $(CI_JOBS)
 
