@@ -111,7 +111,7 @@ fix, and the run records say whether it did.
      - A placement region added to the top's scripts to close the counter carry at 833 ps also moves the counters in the 1.0 build, so release 1.0 no longer rebuilds what it shipped.
      - serious
      - Every grade setting lives in files of its own (``flow/grade.mk``, the grade's setups ``flow/fte_shard_1g2/setup.tcl`` and ``flow/fte_top_1g2/setup.tcl``, the grade's constraints and configurations). Release 1.0's stage scripts read every setting that a configuration may change from its setup, with release 1.0's values as defaults, and release 1.0's constraints are not changed. Its layouts rebuild byte-identical.
-     - release run of all six configurations, with ``make compare-release`` against a build of tag v1.0 (netlists and routed DEF byte for byte, GDS apart from the write time); since release 1.2 also the grade's flow outputs against a build of tag v1.1
+     - release run of all six configurations, with ``make compare-release`` against a build of commit 6029097 (netlists and routed DEF byte for byte, GDS apart from the write time); since release 1.2 also the grade's flow outputs against a build of commit bf4449e, and since release 1.3 release 1.2's spare configurations against a build of commit 4567bdd
    * - G4
      - The crossing and reset max-delay bounds of one core period stay at 909 ps. A reset release of 870 ps meets them but arrives after the next 833 ps edge.
      - serious
@@ -146,9 +146,9 @@ fix, and the run records say whether it did.
      - The plan ORs every clock gate's enable with its domain's reset. A macro gate built that way is open during reset while the ``ce`` register is already 0, so the macro clock pulses with ``ce`` low on the second reset edge and the assertion that checks the gate fires in every run. Built without the reset term, it breaks the stated rule silently.
      - minor
      - The macro gates are the one exception to the reset term, because the macros hold no reset state and the clear after reset raises the meta macro's ``ce`` itself. The assertion is checked outside reset.
-     - every testbench run of the grade with the assertions in (``make lp-bench``, all eleven case files, the resets run among them), where a gate held open failed the workload run 17,486 times; the four-state simulation of the grade's RTL, synthesized and routed netlists with the 20 macro clock pins counted (``make lp-own-checks``), and its bad input in ``make test-own-checks``
+     - every testbench run of the grade with the assertions in (``make lp-bench``, all eleven case files, the resets run among them, passing in release 1.3's release run), where a gate held open failed the workload run 17,486 times; the four-state simulation of the grade's RTL, synthesized and routed netlists with the 20 macro clock pins counted (``make lp-own-checks``), and its bad input in ``make test-own-checks``
    * - L2
      - The saving was given as about 7.5 mW a shard, which is the power left, not the power saved. About 2.8 macro clocks still pulse in an average cycle, so the saving is about 6.6 mW a shard and 26 mW an engine. The top's goal (143.5 mW) is 143.44 mW rounded up, which the plan did not say.
      - minor
      - Estimate corrected and the goals' derivation stated. The shard goal keeps about 2.6 mW of margin on the estimate.
-     - sign-off ``goals`` of ``fte_shard_lp`` and ``fte_top_lp`` (27.85 and 118.84 mW in their recorded runs) and the power report by group before and after (``make lp-power-groups``, run record: Low-power grade)
+     - sign-off ``goals`` of ``fte_shard_lp`` and ``fte_top_lp`` (27.85 and 118.84 mW in their recorded runs and in release 1.3's release run) and the power report by group before and after (``make lp-power-groups``, run record: Low-power grade)

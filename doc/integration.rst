@@ -320,7 +320,7 @@ as built, timed with the grade's shard views, with the GDS merged again around
 the grade's shard. Its ports and behaviour at every port are those of release
 1.0 with the late change.
 
-.. list-table:: Low-power grade, sign-off runs recorded in ``runs/signoff.csv``
+.. list-table:: Low-power grade, release 1.3 (release run at commit f724647; the same figures recorded in ``runs/signoff.csv``)
    :header-rows: 1
 
    * - Figure

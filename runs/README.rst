@@ -206,17 +206,17 @@ the level without fill, in um2; utilization counts macros and taps too.
      - as the next row
      - 0
      -
-     - release 1.0's 14 files equal to tag v1.0's build
+     - release 1.0's 14 files equal to commit 6029097's build
      - this table
    * - release 1.1: ``make signoff``, ``make handoff`` and ``make compare-release`` in a fresh clone of commit bf4449e with an empty build folder (7,322 s, 127 s and 18 s at 8 threads)
      - all six configurations
-     - SIGNOFF PASS for all six under the release bars; own checks of both grades, hand-off load check of 32 files and comparison with tag v1.0 pass
+     - SIGNOFF PASS for all six under the release bars; own checks of both grades, hand-off load check of 32 files and comparison with a build of commit 6029097 pass
      - +101.9 shard, +101.5 ECO, +39.4 top; grade +35.7 shard, +32.6 top; flat +38.7 and +32.6 at SS
      - 0
      - +8.5 shard, +8.3 ECO, +10.9 top; grade +9.0 shard, +9.4 top; flat +9.6 and +9.4 at FF
      - 0
      - 0
-     - release 1.0's netlists and routed DEF byte-identical to tag v1.0's build, its GDS apart from the dates
+     - release 1.0's netlists and routed DEF byte-identical to commit 6029097's build, its GDS apart from the dates
      - Closure of the 1.2 GHz grade
    * - DRC on other draws of windows, seeds 2 to 5 (shard) and 2, 3 (top), on the release run's layouts
      - shard, top
@@ -280,7 +280,7 @@ the level without fill, in um2; utilization counts macros and taps too.
      - Spare-cell base and the late change as a metal-only ECO
    * - release 1.2: ``make signoff``, ``make handoff`` and ``make compare-release`` in a fresh clone of commit 4567bdd with an empty build folder (5,378 s, 212 s and 21 s; flows at 8 threads, sign-off runs at 3, five side by side)
      - all ten configurations
-     - SIGNOFF PASS for all ten under the release bars; own checks of all three releases, hand-off load check of 56 files and comparisons with tags v1.0 and v1.1 pass
+     - SIGNOFF PASS for all ten under the release bars; own checks of all three releases, hand-off load check of 56 files and comparisons with builds of commits 6029097 and bf4449e pass
      - spare +116.1 shard, +67.8 metal-only, +39.4 tops; flat +38.7 at SS before and after the change
      - 0
      - spare +6.0 shard, +5.4 metal-only, +10.9 tops; flat +7.0 at FF
@@ -308,6 +308,36 @@ the level without fill, in um2; utilization counts macros and taps too.
      - 0
      - 2,582.5, 54.0%; power 27.85 and 118.84 mW
      - Low-power grade
+   * - release 1.3, first release run: ``make signoff``, ``make handoff`` and ``make compare-release`` in a fresh clone of commit 40c83c8 with an empty build folder (4,993 s, 168 s and 24 s; flows at 8 threads, shard sign-off runs at 2, six side by side, tops' at 5, three side by side)
+     - all twelve configurations
+     - SIGNOFF PASS for all twelve under the release bars, power goals met (27.85 and 118.84 mW); own checks of all four releases, hand-off load check of 68 files and comparisons with builds of commits 6029097, bf4449e and 4567bdd pass
+     - +120.0 low-power shard, +39.4 tops; flat +38.7 at SS
+     - 0
+     - +4.1 low-power shard, +10.9 tops; flat +8.8 at FF
+     - 0
+     - 0
+     - 14, 8 and 10 flow outputs equal to builds of commits 6029097, bf4449e and 4567bdd; low-power shard 54.0%
+     - Low-power grade (CI at this commit failed at the grade top's lock-only step; fixed at f724647)
+   * - CI at commit f724647: ``.ci/run`` in a fresh clone with an empty ``HOME``, 8 jobs
+     - both levels, all grades' CI steps
+     - lock, design, bench, coverage and mutants at both levels; flows through placement and early sign-off; the low-power grade's lock, bench, design, testbench runs and placed shard
+     -
+     -
+     -
+     -
+     -
+     - passed in 643 s (``ci.txt``)
+     - Low-power grade
+   * - release 1.3: ``make signoff``, ``make handoff`` and ``make compare-release`` in a fresh clone of commit f724647 with an empty build folder (5,445 s, 170 s and 24 s; flows at 8 threads, shard sign-off runs at 2, six side by side, tops' at 5, three side by side)
+     - all twelve configurations
+     - SIGNOFF PASS for all twelve under the release bars, power goals met (27.85 and 118.84 mW); own checks of all four releases, hand-off load check of 68 files and comparisons with builds of commits 6029097, bf4449e and 4567bdd pass
+     - +120.0 low-power shard, +39.4 tops; flat +38.7 at SS
+     - 0
+     - +4.1 low-power shard, +10.9 tops; flat +8.8 at FF
+     - 0
+     - 0
+     - 14, 8 and 10 flow outputs equal to builds of commits 6029097, bf4449e and 4567bdd; low-power shard 54.0%
+     - Low-power grade
 
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 layouts of commit 8a1817d (runs of their own with ``--record``, because a
@@ -317,16 +347,17 @@ figures recorded on the build of commit d708c5d, and the four spare
 configurations' recorded on the build of commit d44866b, whose flow outputs
 equal those of the release commit, and the low-power grade's two recorded on
 the layouts of commit 8964390. The ``signoff_*.txt`` files hold the
-sign-off logs of release 1.2 (commit 4567bdd) for all ten configurations,
-``own_checks.txt`` the lines of its own checks of all three releases and its
-hand-off check, ``release_compare.txt`` its comparison of release 1.0's and
-the grade's flow outputs with builds of commits 6029097 and bf4449e, and
-``handoff_manifest.txt`` its hand-off listing. The pictures
+sign-off logs of release 1.3 (commit f724647) for all twelve configurations,
+``own_checks.txt`` the lines of its own checks of all four releases, its
+power report by group and its hand-off check, ``release_compare.txt`` its
+comparison of release 1.0's, the 1.2 GHz grade's and release 1.2's spare
+configurations' flow outputs with builds of commits 6029097, bf4449e and
+4567bdd, and ``handoff_manifest.txt`` its hand-off listing. The pictures
 ``fte_*_place.png`` and ``fte_*_final.png`` are of the placed and routed shard
 and top of release 1.0, ``fte_top_1g2_final.png`` of the grade's routed top in
 release 1.1, and ``fte_shard_spare_final.png`` of the routed spare base in
 release 1.2, drawn by the flow's picture scripts and scaled to 320 pixels
 wide. ``fte_shard_lp_final.png`` is the low-power grade's routed shard with
 its five macro clock gates in red and its spare clusters in blue, drawn by
-``make lp-picture`` from the recorded layout. ``signoff_fte_shard_lp.txt`` and
-``signoff_fte_top_lp.txt`` hold the grade's recorded sign-off runs.
+``make lp-picture`` from the recorded layout, whose routed DEF the release
+run rebuilt byte for byte.

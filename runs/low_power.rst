@@ -3,19 +3,22 @@ Low-power grade
 
 The low-power grade ``fte_shard_lp`` gates each SRAM macro's clock with the
 macro's ``ce`` register, and ``fte_top_lp`` is release 1.0's top around it.
-The runs below were made on 2026-12-24 from the working tree between commits
-cf9659f and the commit that adds this record, flows at 8 threads, sign-off
-runs at 8 threads one at a time, own checks at 4. The power figures rest on
-the kit's SRAM view, which charges 1.345 pJ on every clock edge whatever
-``ce`` is, and are estimates.
+The layout runs 1 to 4 below were made on 2026-12-24 from the working tree
+between commits cf9659f and 8964390, flows at 8 threads, sign-off runs at 8
+threads one at a time, own checks at 4; the release run of release 1.3
+(``make signoff``, ``make handoff`` and ``make compare-release`` in a fresh
+clone of commit f724647 with an empty build folder) repeated them from an
+empty build folder, and the figures under Sign-off, Own checks and Power by
+group are its own. The power figures rest on the kit's SRAM view, which
+charges 1.345 pJ on every clock edge whatever ``ce`` is, and are estimates.
 
 Power by group
 --------------
 
 Instance power from ``power/instances.tsv`` of each sign-off run, grouped by
 ``make lp-power-groups``; the SRAMs' static figures (17.5 mW a shard) come on
-top in ``power_mw``. Release 1.0's and the spare base's reports are those of
-release 1.2's release run; the grade's is its recorded run.
+top in ``power_mw``. All three reports are those of release 1.3's release
+run; release 1.0's and the spare base's equal those of release 1.2's.
 
 ::
 
@@ -31,7 +34,8 @@ release 1.2's release run; the grade's is its recorded run.
   logic                       10969    0.992 mW       11042    0.987 mW       11202    0.906 mW
   total                               20.494 mW               20.643 mW               10.347 mW
 
-(lines from ``build/lp/power_groups.txt``; smaller register groups left out).
+(lines from ``build/lp/power_groups.txt`` of the release run, whose whole table
+is in ``own_checks.txt``; smaller register groups left out).
 A macro's power is now about a third of its ungated 3.1 mW. In the locked
 bench's workload run with a gate held open, the meta macro of each shard
 took 2,631 to 2,732 clock edges with ``ce`` high out of 7,057, so a gated
@@ -82,12 +86,19 @@ that followed changed only the layout's settings. Runs 1 to 3 were not kept.
 Sign-off
 --------
 
-::
+The release run, at 2 threads (shard) and 5 threads (top) a run::
+
+  SIGNOFF PASS fte_shard_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  power_mw=27.847 setup_slack_ns=0.12003 hold_slack_ns=0.004081 die_area_um2=16598 synth_cells=12548
+  SIGNOFF PASS fte_top_lp: 31 passed; not applicable: antenna, rebuilt, faults
+  power_mw=118.84 setup_slack_ns=0.03939 hold_slack_ns=0.010902 die_area_um2=88413
+
+The ``goals`` check passes in both (power, and the top's die area), and the
+``record`` check passes against the figures recorded with ``--record``
+on the layouts of commit 8964390, whose runs gave::
 
   SIGNOFF PASS fte_shard_lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-  power_mw=27.847 setup_slack_ns=0.12003 hold_slack_ns=0.004081 die_area_um2=16598 synth_cells=12548
   SIGNOFF PASS fte_top_lp: 30 passed; not applicable: antenna, rebuilt, faults, record
-  power_mw=118.84 setup_slack_ns=0.03939 hold_slack_ns=0.010902 die_area_um2=88413
 
 The top's first run on run 4's shard failed ``drc`` and ``lvs`` with
 ``fte_shard is not drawn as in its library``: its GDS had been merged around
@@ -103,9 +114,10 @@ rest of setup and hold.
 Own checks
 ----------
 
-::
+From the release run (``make lp-own-checks``, ``make lp-bench``,
+``make grade-macro-estimate``)::
 
-  flat_timing: func slow setup wns 38.7 ps, hold wns 23.7 ps; func fast setup wns 270.4 ps, hold wns 8.8 ps; shift met
+  flat_timing: func slow setup wns 38.7 ps, hold wns 23.7 ps; func fast setup wns 259.7 ps, hold wns 8.8 ps; shift met
   scan_shift: PASS 4 chains of fte_shard
   scan_shift: PASS 20 chains of fte_top
   rtl, synth, final: xcheck: 612 samples of 22 control outputs and 20 macro clock pins ... xcheck: PASS
@@ -124,16 +136,37 @@ high in a copy of the grade's RTL, the workload run failed with 17,486
 assertion failures and exit status 1. The four-state check's bad input (a
 gate whose enable no reset reaches) fails in ``make test-own-checks``.
 
-Not run
--------
+The flat timing at FF read +270.4 ps of setup in a run on the working build
+before the recorded sign-off runs, and +259.7 ps in the release run. The
+earlier run read the top's sign-off folder 15 minutes before the recorded top
+run replaced it; the same path's cells show other loads and slews there, so
+the top's parasitics then differed, but that folder is not kept and the cause
+was not traced. The release run's shard and top parasitics equal those of the
+recorded runs apart from the date line, and its figures stand. Setup at SS
+and hold at both corners read the same in both.
 
-The release run over all twelve configurations (``make signoff``,
-``make handoff``, ``make compare-release``) was not made, so the grade is not
-released. The grade's hand-off views were written once by
-``make handoff-spare`` on the layout of run 3, not on the recorded layout, and
-no listing of them is kept. ``make compare-release`` was run on the working
-build after the last change to release 1.0's clock stage script and setup
-(the gate's master as a setting, empty there), against builds of commits
-6029097, bf4449e and 4567bdd, and gave release 1.0's 14, the 1.2 GHz grade's 8
-and release 1.2's 10 flow outputs equal (GDS apart from the dates). CI was not run here with
-the grade's steps.
+Release run
+-----------
+
+``make signoff`` (5,445 s), ``make handoff`` (170 s) and
+``make compare-release`` (24 s) in a fresh clone of commit f724647 with an
+empty build folder: SIGNOFF PASS for all twelve configurations, every own
+check passing, ``check-handoff: PASS`` with 68 hand-off SDC files loaded on
+their own, 351 files listed in the hand-off listing, and release 1.0's 14,
+the 1.2 GHz grade's 8 and release 1.2's 10 flow outputs equal to builds of
+commits 6029097, bf4449e and 4567bdd (GDS apart from the dates). The grade's
+hand-off views were written on the recorded layout; the listing compares
+them with release 1.0's: the shard and top LEF and pin order, and the top's
+netlist, SPEF and SDC, are equal, the shard's netlist, SPEF, GDS and Liberty
+views are not. The 184 files of release 1.2's listing other than logs keep
+their sha256.
+
+The release run was first made at commit 40c83c8 (4,993 s, 168 s and 24 s)
+with the same verdicts, figures and comparisons. CI from a fresh clone of
+that commit with an empty ``HOME`` then failed at the grade top's step,
+which checked the lock alone and judged nothing in a clone without the lock.
+Commit f724647 adds the top's design check to that step and changes nothing
+else; CI passed there in 643 s with eight jobs (``runs/ci.txt``), and the
+release run was made again at that commit. The two runs gave byte-identical netlists and routed DEF for all 30 flow
+outputs compared, the same sha256 for the 224 hand-off files other than logs,
+and the same sign-off figures and own-check figures.

@@ -21,17 +21,32 @@ The routed top, from release 1.0 (commit 6029097).
 | 1.0 | 6029097 | SIGNOFF PASS under the release bars for `fte_shard`, `fte_shard_eco`, `fte_top` and `fte_top_eco`, every own check passing, hand-off written and loaded; `signoff/pending` empty |
 | 1.1 | bf4449e | SIGNOFF PASS under the release bars for the four configurations of release 1.0 and for the 1.2 GHz grade's `fte_shard_1g2` and `fte_top_1g2`, every own check of both grades passing, hand-off of both grades written and loaded, release 1.0's netlists and routed DEF byte-identical to a build of commit 6029097; `signoff/pending` empty |
 | 1.2 | 4567bdd | SIGNOFF PASS under the release bars for the six configurations of releases 1.0 and 1.1 and for the spare-cell base `fte_shard_spare`, its metal-only late change `fte_shard_spare_eco` and the tops around them, `fte_top_spare` and `fte_top_spare_eco`, every own check passing, hand-off of all ten written and loaded, the flow outputs of releases 1.0 and 1.1 byte-identical to builds of commits 6029097 and bf4449e; `signoff/pending` empty |
-| 1.3 | not released | the low-power grade `fte_shard_lp` and `fte_top_lp` signed off in runs of their own at this commit's layouts (SIGNOFF PASS, `power_mw` 27.8 and 118.8 mW against 34.0 and 143.5); the release run over all twelve configurations has not been made |
+| 1.3 | f724647 | SIGNOFF PASS under the release bars for the ten configurations of releases 1.0 to 1.2 and for the low-power grade's `fte_shard_lp` and `fte_top_lp` with their power goals met (`power_mw` 27.85 and 118.84 mW against 34.0 and 143.5), every own check passing, hand-off of all twelve written and loaded, the flow outputs of releases 1.0 to 1.2 byte-identical to builds of commits 6029097, bf4449e and 4567bdd; `signoff/pending` empty |
 
-Release 1.3 is in progress. It adds a low-power grade of the 1.1 GHz engine
-whose shard gates each SRAM macro's clock with the macro's chip enable (see the
-plan's section "Low-power grade: gated macro clocks"). Its shard and its top
-give SIGNOFF PASS with the power goals met in sign-off runs of their own
-(recorded in `runs/signoff.csv`), and its own checks pass (`runs/low_power.rst`).
-Not done: the release run (`make signoff`, `make handoff` and
-`make compare-release` over all twelve configurations from a fresh clone), so
-release 1.3 has no release commit, and CI with the grade's steps has not been
-run here. Releases 1.0 to 1.2 stay signed off at their commits.
+Release 1.3 added a low-power grade of the 1.1 GHz engine whose shard gates
+each SRAM macro's clock with the macro's chip enable (see the plan's section
+"Low-power grade: gated macro clocks"): `power_mw` falls from 37.99 to
+27.85 mW a shard and from 159.40 to 118.84 mW at the top, estimates that rest
+on the kit's SRAM view. It was built by `make signoff`, `make handoff` and
+`make compare-release` in a fresh clone of commit f724647 with an empty build
+folder, in 5,445 s, 170 s and 24 s of wall time, with synthesis and place and
+route at 8 threads (the ECOs and the tops' stages at 4), the six shards'
+sign-off runs at 2 threads each side by side, the six tops' in two groups of
+three at 5 threads, and the own checks at 4 (verdict and goal lines in
+`runs/signoff_*.txt`, own-check, power-group and hand-off lines in
+`runs/own_checks.txt`, the byte comparison in `runs/release_compare.txt`, the
+hand-off listing in `runs/handoff_manifest.txt`, the power work in
+`runs/low_power.rst`). Closed: every target below in all four releases, the
+power goals, design-review items L1 and L2, the grade's hand-off, and release
+1.0's 14, the 1.2 GHz grade's 8 and release 1.2's 10 flow outputs equal to
+builds of commits 6029097, bf4449e and 4567bdd (GDS apart from the dates); the
+184 hand-off files of release 1.2 other than logs keep their sha256 in the new
+listing. CI passes from a fresh clone of the release commit with an empty
+`HOME` in 643 s (`runs/ci.txt`). The release run was first made at commit
+40c83c8 with the same verdicts and figures; CI failed there at one step, and
+the release commit f724647 fixes that step and changes nothing that a flow or
+sign-off reads. Open: the weaknesses listed below; no sign-off item is
+pending.
 
 Release 1.2 added a spare-cell base of the 1.1 GHz shard and made the late
 change again on it in metal only: 168 spare cells in 14 clusters, placed and
@@ -68,11 +83,11 @@ scripts, constraints and settings, and they sign off again.
 
 ## Targets and results
 
-Figures come from release 1.2, `make signoff` in a fresh clone of commit
-4567bdd with an empty build folder (whole sign-off runs of every configuration
-under the release bars, and the own checks of all three releases), and from
+Figures come from release 1.3, `make signoff` in a fresh clone of commit
+f724647 with an empty build folder (whole sign-off runs of every configuration
+under the release bars, and the own checks of all four releases), and from
 the run records under `runs/`, except where a row names another run. The
-configurations of releases 1.0 and 1.1 rebuild byte for byte in that run, so
+configurations of releases 1.0 to 1.2 rebuild byte for byte in that run, so
 their figures are those of their releases. Paths through the SRAM macros rest on their typical-only
 Liberty views and are estimates.
 
@@ -96,9 +111,9 @@ Liberty views and are estimates.
 | Power, sign-off `power_mw` (TT, workload activity, SRAM static figures included) | shard at most 34.0 mW and top at most 143.5 mW for the low-power grade; no goal for the others | shard 37.99 mW, top 159.40 mW (after the ECO 38.00 and 159.41) | shard 41.37 mW, top 173.19 mW | spare shard 38.14 mW, after the change 38.15 mW, tops 160.01 and 160.02 mW | sign-off, `power`, recorded in `runs/signoff.csv` |
 
 Status at this commit: release 1.0's design is signed off at commit 6029097,
-both grades at release 1.1, commit bf4449e, and all ten configurations at
-release 1.2, commit 4567bdd. The low-power grade signs off in runs of its own
-at this commit but is not released. `signoff/pending` is empty.
+both grades at release 1.1, commit bf4449e, all ten configurations at
+release 1.2, commit 4567bdd, and all twelve, the low-power grade among them,
+at release 1.3, commit f724647. `signoff/pending` is empty.
 
 Cell counts: the first estimates were 24,000 cells a shard and 16,000 at the
 top. The first synthesis at the largest stash depth gave 12,077 cells a shard,
@@ -112,9 +127,9 @@ and cells added only to fill a count would cost area, power and routing. The
 design holds 63,701 cells at all levels, against the first estimate of about
 110,000.
 
-Low-power grade (release 1.3, not released), from its sign-off runs recorded
-at this commit and the own checks of `make lp-own-checks`
-(`runs/low_power.rst`):
+Low-power grade (release 1.3), from the release run at commit f724647
+(sign-off of `fte_shard_lp` and `fte_top_lp`, `make lp-own-checks` and
+`make grade-macro-estimate`; the power work in `runs/low_power.rst`):
 
 | Target | Specification | Low-power grade | Run |
 |---|---|---|---|
@@ -125,7 +140,7 @@ at this commit and the own checks of `make lp-own-checks`
 | Shard utilization | 53.5 to 54.5% with the spare clusters | 54.0% (8,638.3 of 15,992.8 um2) | own check, `make lp-check-targets` |
 | Mean clock insertion delay | beside release 1.0's 211.4 and 129.9 ps | 209.4 ps at SS, 124.0 ps at FF | `make grade-macro-estimate` (SRAM-input estimate) |
 | Hold into the SRAM inputs at FF | beside releases 1.0 to 1.2 (+16.2 to +19.5 ps) | +18.3 ps, an estimate on the SRAMs' typical view | `make grade-macro-estimate` |
-| Flat timing across both levels | no negative slack | func setup +38.7 ps at SS and +270.4 ps at FF, hold +23.7 ps at SS and +8.8 ps at FF; shift met | own check, `make lp-check-flat-timing` |
+| Flat timing across both levels | no negative slack | func setup +38.7 ps at SS and +259.7 ps at FF, hold +23.7 ps at SS and +8.8 ps at FF; shift met | own check, `make lp-check-flat-timing` |
 | Static IR drop per rail | 3%, shared 1% shard and 2% top | VDD 0.52% + 1.17% = 1.69%, VSS 0.46% + 0.86% = 1.32% | sign-off, both levels; own check, `make lp-check-targets` |
 | Throughput, lookup latency | at least 1.6 operations per cycle, at most 13 cycles | 1.653, 11 | sign-off `bench` |
 
@@ -195,13 +210,10 @@ at this commit and the own checks of `make lp-own-checks`
   builds, which holds while the spare setup adds only the clusters.
 - The SRAM-input estimate names and leaves out 16 write-data pins of the
   metadata SRAM, which are tied off and so untimed.
-- Low-power grade: the release run over all twelve configurations was not
-  made, so release 1.3 is not released, and CI has not been run here with the
-  grade's steps (its lock, bench and testbench runs, its flow through
-  placement and early sign-off, about two minutes when run alone).
-- Low-power grade: the signoff command's testbench runs in Verilator, and it
-  was not checked whether a failed macro-gate assertion fails it there; the
-  assertion was seen to fail a `make lp-bench` run with a gate held open
+- Low-power grade: the sign-off command's testbench runs in Verilator, and
+  whether a failed macro-gate assertion fails it there was not checked: that
+  is the sign-off command's own behaviour, which the project does not test.
+  The assertion was seen to fail a `make lp-bench` run with a gate held open
   (17,486 failures), and `make lp-bench` runs in CI and in `make signoff`.
 - Low-power grade: its sign-off hold is +4.1 ps at FF, on an input port
   path, against release 1.0's +8.5 ps; flat timing reads +8.8 ps at FF.
@@ -211,6 +223,10 @@ at this commit and the own checks of `make lp-own-checks`
   kit's SRAM view, which charges every clock edge whatever `ce` is, so it is
   an estimate.
 - Low-power grade: no further register group was gated (see the plan).
+- Low-power grade: a flat-timing run on the working build, before the
+  recorded sign-off runs, read +270.4 ps of setup at FF where the release run
+  reads +259.7 ps; the top's parasitics it read differed and are not kept, so
+  the cause was not traced (`runs/low_power.rst`).
 - The Murphi models leave out the spine, response back-pressure, ages,
   counters, FULL, resets and levels above 2 (`model/murphi/README.rst`).
 
@@ -221,11 +237,16 @@ The test command is `.ci/run`, which installs what it needs and calls
 checks at both levels, the shard flow through placement with its floorplan and
 scan checks and the equivalence proof, the own checks' bad inputs, the early
 sign-off of both levels, for the 1.2 GHz grade the lock and bench checks at
-833 ps and the early sign-off of its placed shard, and the spare-cell base's
-flow through placement and its early sign-off. From a fresh clone of commit
-44d4c0b with an empty `HOME` it passed in 727 s with eight jobs, beside two
-sign-off runs; the spare base's part took about a minute of it. The release
-commit differs from 44d4c0b only in records under `runs/` and documents.
+833 ps and the early sign-off of its placed shard, the spare-cell base's
+flow through placement and its early sign-off, and for the low-power grade
+the lock and bench checks of its shard, the lock and design checks of its
+top, its testbench runs with the macro gates' assertions in (`make lp-bench`)
+and its shard's flow through placement with its early sign-off. From a fresh
+clone of commit f724647 with an empty `HOME` and no lock beside it it passed
+in 643 s with eight jobs on an otherwise idle machine (lines of its log in
+`runs/ci.txt`). At commit 40c83c8 it failed at the grade top's step, which
+checked the lock alone and so judged nothing in a clone without the lock;
+f724647 adds the design check there and changes nothing else.
 `make signoff` rebuilds every configuration from a clean checkout to GDS, one
 flow after another, runs the sign-off command with its release bars (no item
 may be open) on the six shard configurations side by side at 2 threads each
