@@ -16,6 +16,11 @@ foreach vt {LVT RVT} {
 # macros last, their views are in ns
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram7_256x32.lib
+if {[info exists ::env(SYNTH_MACROS)]} {
+  foreach macro $::env(SYNTH_MACROS) {
+    read_liberty $lib_dir/$macro.lib
+  }
+}
 # views of hardened blocks, at a level above them
 if {[info exists ::env(SYNTH_BLOCK_LIBS)]} {
   foreach view $::env(SYNTH_BLOCK_LIBS) {
