@@ -1,16 +1,4 @@
 #!/usr/bin/env python3
-"""Counts the instances of a placed DEF by kind and prints the late change's
-bound: 3% of the instances, taps and fill aside, rounded down.
-
-Usage: instance_count.py DEF [--percent 3] [--goal CONFIG]
-
-With --goal, the sign-off configuration's goal on cells_changed must have
-that bound as its max, or the script fails.
-
-Taps are masters named TAPCELL*, fill FILLER* and DECAP*, macros fakeram*;
-every other master is a standard cell. A DEF without a COMPONENTS section, or
-whose count differs from the section's header, is an error.
-"""
 import argparse
 import math
 import re

@@ -1,7 +1,3 @@
-"""Compares the flow outputs of released configurations with a reference build
-of the release: the netlists and the routed DEF byte for byte, and the GDS
-record by record with the dates of its BGNLIB and BGNSTR records set aside."""
-
 import argparse
 import bisect
 import os

@@ -1,6 +1,3 @@
-"""Streams a routed DEF to GDS with the platform's layer map and fills every
-cell from the standard-cell and block GDS files."""
-
 import argparse
 import fnmatch
 import os

@@ -1,10 +1,3 @@
-# The 1.2 GHz speed grade (the Jerboa-FTE plan, Speed grade at 1.2 GHz): the
-# shard is the frozen RTL with the late change applied as eco/ applies it,
-# synthesized against the grade's clock and laid out afresh with release 1.0's
-# stage scripts under the grade's setup (flow/fte_shard_1g2/setup.tcl); the top
-# is the frozen top around the grade's shard views (flow/fte_top_1g2/setup.tcl).
-# Every setting of the grade lives in these files and in the grade's constraints.
-
 GRADE_SHARD = fte_shard_1g2
 GRADE_SHARD_BUILD = $(BUILD)/$(GRADE_SHARD)
 GRADE_SHARD_SDC = constraints/fte_shard_1g2.func.sdc

@@ -1,5 +1,3 @@
-# release 1.0's own checks on the 1.2 GHz grade (the Jerboa-FTE plan, Speed grade at 1.2 GHz)
-
 ifndef CHECKS_OUT
 -include flow/checks.mk
 endif

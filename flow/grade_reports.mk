@@ -1,20 +1,3 @@
-# Reports for the 1.2 GHz grade (the Jerboa-FTE plan, Speed grade at 1.2 GHz),
-# each written into GRADE_REPORTS, 4 threads a session.
-#
-# make grade-crossings     spine crossings of a built top, in the frames of the
-#                          ideal edge and of the shard's mean clock arrival, and
-#                          the grade's split of the crossing (flow/grade/crossings.tcl,
-#                          flow/grade/crossing_split.py)
-# make grade-macro-paths   paths through the SRAM macros of a routed shard under
-#                          a macro derate, setup at SS and hold at FF
-#                          (flow/grade/macro_paths.tcl)
-# make grade-sram-inputs   slack at the SRAM macros' inputs of three routed shards
-#                          with the macros' setup time scaled by the grade's late
-#                          macro derate, an estimate (flow/grade/sram_inputs.tcl)
-#
-# Another build is read with GRADE_CROSSINGS_BUILD or GRADE_MACRO_BUILD; a
-# build that must stay as it is needs GRADE_REPORTS outside it.
-
 ifndef PNR
 -include tools/tools.mk
 endif
@@ -23,6 +6,7 @@ ifndef CHECK_PNR_RUN
 endif
 
 BUILD ?= build
+# a build that must stay as it is needs GRADE_REPORTS outside it
 GRADE_REPORTS ?= $(BUILD)/grade_reports
 GRADE_REPORT_THREADS = 4
 

@@ -1,7 +1,3 @@
-# Hand-off views of the spare-cell shard, of the late change made on it in
-# metal only, and of release 1.0's top re-timed around each (the Jerboa-FTE
-# plan, Spare cells and a metal-only late change), beside release 1.0's views.
-
 HANDOFF ?= build/handoff
 SPARE_VIEW_CORNERS = slow typical fast
 HANDOFF_SPARE_FILES =

@@ -1,10 +1,3 @@
-# The low-power grade of the 1.1 GHz shard (the Jerboa-FTE plan, Low-power
-# grade: gated macro clocks). Its source is the frozen RTL with the late change
-# and then the grade's patch applied to a copy, in that order; it is
-# synthesized against release 1.0's constraints and laid out with release
-# 1.0's stage scripts under the grade's setup (flow/fte_shard_lp/setup.tcl).
-# The top around it keeps release 1.0's layout, as the spare tops do.
-
 LP_PATCH = eco/low_power.patch
 LP_SOURCE = $(BUILD)/lp/src
 LP_SHARD = fte_shard_lp

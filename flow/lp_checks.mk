@@ -1,6 +1,3 @@
-# release 1.0's own checks on the low-power grade (the Jerboa-FTE plan,
-# Low-power grade: gated macro clocks)
-
 # CHECKS_OUT may come from the command line, so another of its names tells
 # whether the release checks are read
 ifndef FLAT_SESSIONS

@@ -1,14 +1,11 @@
-# released configurations against reference builds of their releases:
-# release 1.0's four against RELEASE_REFERENCE (a build of commit 6029097),
-# release 1.1's grade against GRADE_REFERENCE (a build of commit bf4449e) and
-# release 1.2's spare configurations against SPARE_REFERENCE (a build of
-# commit 4567bdd); the reference builds need the flows only
 RELEASE_OUT = $(BUILD)/release
 GRADE_LEVELS = fte_shard_1g2 fte_top_1g2
 SPARE_LEVELS = fte_shard_spare fte_shard_spare_eco fte_top_spare fte_top_spare_eco
 
 .PHONY: compare-release
 
+# the references need only the flows, built at commits 6029097
+# (RELEASE_REFERENCE), bf4449e (GRADE_REFERENCE) and 4567bdd (SPARE_REFERENCE)
 compare-release:
 	@[ -n "$(RELEASE_REFERENCE)" ] || { echo "compare-release: FAIL give the reference build folder as RELEASE_REFERENCE"; exit 1; }
 	@[ -n "$(GRADE_REFERENCE)" ] || { echo "compare-release: FAIL give the grade's reference build folder as GRADE_REFERENCE"; exit 1; }

@@ -1,9 +1,3 @@
-# The spare-cell base of the 1.1 GHz shard (the Jerboa-FTE plan, Spare cells
-# and a metal-only late change): the frozen RTL, synthesized as release 1.0's
-# shard, laid out with release 1.0's stage scripts and constraints under the
-# spare setup (flow/fte_shard_spare/setup.tcl), which places the spare clusters
-# in the scan stage.
-
 SPARE_SHARD = fte_shard_spare
 SPARE_BUILD = $(BUILD)/$(SPARE_SHARD)
 fte_shard_spare_STAGES = flow/fte_shard

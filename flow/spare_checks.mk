@@ -1,6 +1,3 @@
-# release 1.0's own checks on the spare-cell base and on its metal-only change
-# (the Jerboa-FTE plan, Spare cells and a metal-only late change)
-
 # CHECKS_OUT may come from the command line, so another of its names tells
 # whether the release checks are read
 ifndef FLAT_SESSIONS

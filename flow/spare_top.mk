@@ -1,8 +1,3 @@
-# The top around the spare-cell shard, before and after the metal-only change
-# (the Jerboa-FTE plan, Spare cells and a metal-only late change): release
-# 1.0's top layout is kept as it is, and its GDS is merged again around the
-# spare shard's. Sign-off times it with the spare shard's views.
-
 SPARE_TOP_BUILD = $(BUILD)/fte_top_spare
 SPARE_ECO_TOP_BUILD = $(BUILD)/fte_top_spare_eco
 SPARE_TOP_RELEASE = $(BUILD)/fte_top

@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""Reference model of the Jerboa-FTE flow-table engine.
-
-The model follows the Jerboa-FTE interface specification. Outcomes are those of
-a sequential table that applies operations in acceptance order. The slot number
-of an entry is never observable, so a shard keeps, for every entry, only whether
-it sits in its bucket or in the stash. The mover's progress under traffic is not
-a function of acceptance order, so a shard carries a lower and an upper bound of
-the number of buckets in use and reports an outcome as uncertain where the two
-bounds give different answers.
-"""
-
 import argparse
 import sys
 
@@ -115,6 +104,8 @@ class Uncertain(Exception):
     """The outcome depends on timing that acceptance order does not fix."""
 
 
+# slot numbers are never observable, so an entry keeps only whether it sits in
+# its bucket or in the stash
 class Entry:
     __slots__ = ("value", "hash", "age", "stash")
 
@@ -136,6 +127,9 @@ class Shard:
         self.entries = {}
         self.ghosts = {}
         self.start_buckets = 1 << clamp_level(start_level)
+        # the mover's progress under traffic is not fixed by acceptance order, so the
+        # buckets in use are a lower and an upper bound, and an outcome is uncertain
+        # where the two give different answers
         self.buckets_low = self.start_buckets
         self.buckets_high = self.start_buckets
         self.mover_en = mover_en

@@ -1,7 +1,3 @@
-# Every input comes from the environment (VIEW_NAME, VIEW_TOP, VIEW_NETLIST,
-# VIEW_LIBERTY, VIEW_SDC, VIEW_OUT), so the session reads nothing of the
-# project, as chip integration would load the view.
-
 set failures {}
 proc fail {text} {
   puts "handoff_views: FAIL $::name: $text"
@@ -15,6 +11,8 @@ proc finish {} {
   puts "handoff_views: PASS $::name"
 }
 
+# every input comes from the environment, so the session reads nothing of the
+# project, as chip integration would load the view
 set name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "view"}]
 foreach variable {VIEW_TOP VIEW_NETLIST VIEW_LIBERTY VIEW_SDC VIEW_OUT} {
   if {![info exists ::env($variable)] || [string trim $::env($variable)] eq ""} {

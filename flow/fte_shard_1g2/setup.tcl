@@ -1,10 +1,7 @@
-# The shard of the 1.2 GHz grade: release 1.0's setup with the grade's
-# constraints and the kit's SLVT cells beside LVT and RVT, which repair may
-# swap in within the specification's 25% share (the Jerboa-FTE plan, Speed
-# grade at 1.2 GHz). Release 1.0's stage scripts read it through FLOW_SETUP.
 source flow/fte_shard/setup.tcl
 
 set sdc_file constraints/fte_shard_1g2.func.sdc
+# repair may swap in SLVT cells within the specification's 25% share
 set layout_vts {R L SL}
 set timing_vts {LVT RVT SLVT}
 set fillers [cell_names $filler_names $layout_vts]

@@ -1,4 +1,3 @@
-# the spare base's setup, with a clock gate in front of each SRAM
 source flow/fte_shard_spare/setup.tcl
 
 # The gate takes the place of the SRAM's own clock buffer. Synthesis gives

@@ -1,8 +1,3 @@
-# The spare-cell base of the 1.1 GHz shard: release 1.0's setup, constraints,
-# outline, pins, macro placements and power grid, with clusters of spare cells
-# placed and fixed before global placement (the Jerboa-FTE plan, Spare cells
-# and a metal-only late change). Release 1.0's stage scripts read it through
-# FLOW_SETUP.
 source flow/fte_shard/setup.tcl
 
 # one cluster: tie-low cell, gates by the functions that a late change takes

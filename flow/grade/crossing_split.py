@@ -1,25 +1,4 @@
 #!/usr/bin/env python3
-"""Split the 1.2 GHz grade's crossing between spine and shard.
-
-Reads the crossings that flow/grade/crossings.tcl measured in a built top, in
-the frame of the ideal clock edge and in the frame of the shard's mean clock
-arrival, and writes a short report: a table of port groups and, for each
-direction, the shard's input arrival and output required time at the grade's
-crossing (period less setup uncertainty).
-
-One value serves each direction, as the shard's SDC sets one each, so it must
-hold for every group of that direction: the spine part is the largest over
-the direction's groups and so is the shard part. The remaining slack, the
-crossing less both, is divided into equal halves. Halves do not depend on the
-frame, where a split in proportion to the parts would: the parts move with
-time zero, and in the edge frame the shard's parts are negative.
-
-    input arrival   = spine + (crossing - spine - shard) / 2
-    output required = spine + (crossing - spine - shard) / 2
-
-Only the mean frame's figures are the shard's SDC values: its input and output
-delays are set against the register nearest its mean clock arrival.
-"""
 import argparse
 import sys
 
@@ -58,6 +37,9 @@ def read(path):
 
 def split(rows, crossing):
     """{direction: (spine, spine group, shard, shard group, remaining, value)}"""
+    # the shard's SDC sets one value a direction, so each part is its largest
+    # over the direction's groups. The remaining slack is halved because halves,
+    # unlike a split in proportion to the parts, do not move with the frame.
     result = {}
     for direction in DIRECTIONS:
         group_rows = [row for row in rows if row["direction"] == direction]

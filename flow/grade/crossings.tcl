@@ -1,29 +1,3 @@
-# Spine crossings for the 1.2 GHz grade (the Jerboa-FTE plan, Speed grade at
-# 1.2 GHz): in a flat session of a built top (the top netlist with the four
-# shard instances and the parasitics of both levels, SS, mode func, propagated
-# clocks), the setup paths through each port group of the shard, split at the
-# shard's pin into a spine part and a shard part.
-#
-#   input crossing   spine = arrival at the shard's first cell behind its pin
-#                    (launch clock latency, clock to Q, spine logic and the
-#                    whole boundary wire); shard = the rest
-#   output crossing  shard = arrival at the shard's last cell before its pin
-#                    (launch clock latency, clock to Q, shard logic); spine =
-#                    the rest: the boundary wire, spine logic, setup and the
-#                    capture clock latency
-#
-# so that spine + shard + slack = period - setup uncertainty, the crossing.
-# With CROSSING_FRAME=edge the parts count from the ideal clock edge. With
-# CROSSING_FRAME=mean they count from the mean clock arrival of the shard
-# instance's registers, measured as the shard's constraints measure it
-# (at_mean_arrival: rising-edge registers, macros and clock gates left out,
-# midway between early and late): the frame of the shard's input and output
-# delays, which are set with a reference pin at that mean. The frame moves
-# time from one side to the other and leaves every sum and slack as it is.
-#
-# Writes CROSSING_OUT/crossings.FRAME.tsv, which flow/grade/crossing_split.py
-# reads.
-
 source flow/lib/flow.tcl
 
 set build [expr {[info exists ::env(CROSSING_BUILD)] && $::env(CROSSING_BUILD) ne "" ? $::env(CROSSING_BUILD) : "build"}]
@@ -161,6 +135,8 @@ foreach shard $shards {
   set root [lindex [get_pins -of_objects [get_nets $shard/core_clk]] 0]
   lassign [clock_arrival $root] early late
   set at_pin [expr {($early + $late) / 2}]
+  # the mean frame, that of the shard's constraints, moves time between the
+  # sides and leaves every sum and slack as it is
   dict set offsets $shard [expr {$frame eq "mean" ? $mean : 0.0}]
   puts [format "crossings: %s mean clock arrival %.1f ps over %d registers, %.1f ps after its clock pin (%.1f ps)" \
           $shard $mean $count [expr {$mean - $at_pin}] $at_pin]
@@ -176,6 +152,9 @@ proc shard_of {name} {
 }
 
 # {spine shard slack wire shard_instance boundary_pin} of one path end, in ps
+# an input's spine part runs to the shard's first cell behind its pin, so the
+# whole boundary wire counts as spine. An output's shard part runs to its last
+# cell before the pin.
 proc split_path {end direction} {
   set names {}
   set arrivals {}

@@ -1,18 +1,4 @@
 #!/usr/bin/env python3
-"""Derive the 1.2 GHz grade's derate of the SRAM macros' arcs from the kit.
-
-The macros have a typical Liberty view only. The grade times them as if their
-delays scaled from typical to the slow and fast corners as the kit's own
-standard cells do: for every combinational timing arc of the kit's RVT cells
-(the AO, INVBUF, OA and SIMPLE libraries), the ratio of the cell_rise and
-cell_fall table entries at SS and at FF to the same entries at TT. The median
-ratio of each corner, times the 5% on-chip variation that every other cell
-carries, gives the late (SS) and early (FF) derate.
-
-Writes the derate as SDC. With --check it reads the grade's SDC files and
-fails unless each holds exactly the two derived set_timing_derate lines for
-*/fakeram* and no other derate naming the macros.
-"""
 import argparse
 import gzip
 import math
@@ -129,6 +115,8 @@ def main():
     parser.add_argument("--check", nargs="+", default=[], help="SDC files that must carry the derived derate")
     args = parser.parse_args()
 
+    # the macros have a typical view only, so they take the median delay ratio of
+    # the kit's RVT cells, times the on-chip variation of every other cell
     slow = corner_ratios(args.platform, "SS")
     fast = corner_ratios(args.platform, "FF")
     slow_median = statistics.median(slow)

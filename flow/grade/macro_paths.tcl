@@ -1,27 +1,3 @@
-# Paths through the SRAM macros of a routed shard under a given macro derate
-# (the Jerboa-FTE plan, Speed grade at 1.2 GHz). The macros have a typical
-# Liberty view only, so their arcs carry a derate of their own: release 1.0's
-# constraints set 1.10 late and 0.90 early, the grade's 1.52 and 0.69.
-#
-# One corner a session: slow (SS) reports setup, fast (FF) hold. The session
-# reads the shard's routed database and its extraction, then the constraints,
-# then the macro derate, so that the derate given here replaces the one in the
-# constraints. Two groups are reported: read paths, from the macros' clock pins
-# (read data) to registers, and paths into the macros' inputs. For each group,
-# the worst slack and the five worst paths with the macro's arc: for a read
-# path the delay from the clock pin to the read data pin (derated), for a path
-# into a macro the macro's setup or hold time (a check, which the cell-delay
-# derate leaves as it is).
-#
-# Environment:
-#   MACRO_BUILD   folder of the routed shard: 6_final.odb, 6_final.spef (default build/fte_shard)
-#   MACRO_SPEF    extraction to read instead of MACRO_BUILD/6_final.spef
-#   MACRO_SDC     constraints (default constraints/fte_shard.func.sdc)
-#   MACRO_CORNER  slow or fast (default slow)
-#   MACRO_LATE, MACRO_EARLY   macro derate; unset keeps the constraints' own
-#   MACRO_LABEL   name of the run in the report's file name (default run)
-#   MACRO_OUT     folder of the report (default build/grade_reports)
-
 source flow/lib/flow.tcl
 
 proc setting {name default} {
@@ -75,6 +51,8 @@ foreach master $macro_masters {
 read_spef $spef
 set ::clock_tree_built 1
 read_constraints $sdc_file
+# a given derate is set after the constraints and replaces theirs (release
+# 1.0's 1.10 late and 0.90 early, the grade's 1.52 and 0.69)
 if {$late ne ""} {
   set_timing_derate -early $early -cell_delay [get_lib_cells */fakeram*]
   set_timing_derate -late $late -cell_delay [get_lib_cells */fakeram*]
@@ -161,6 +139,7 @@ foreach {group selector} [list read [list -from $clock_pins] into [list -to $inp
       set arc [expr {[ps [[$path start_path] arrival]] - $clock_at}]
       set arc_name "clk to [get_name $start]"
     } else {
+      # the macro's setup or hold time, which the cell-delay derate leaves as it is
       set arc [ps [$end margin]]
       set arc_name "$check time"
     }

@@ -1,4 +1,3 @@
-# PATH_SETUP names the level's setup, and PATH_SDC other constraints for it
 source $::env(PATH_SETUP)
 if {[info exists ::env(PATH_SDC)] && $::env(PATH_SDC) ne ""} {
   set sdc_file $::env(PATH_SDC)

@@ -1,11 +1,3 @@
-"""The shard's boundary budget of one mode, from its hand-off SDC.
-
-The hand-off SDC, as the timer writes it, holds one line a port bit. This keeps
-what a team that places the shard elsewhere budgets against: the clock, the
-mode's constants, the port delays by port group, and drive and load. Each bus
-must hold one set of values over its bits, and every port must fall into a
-group; otherwise nothing is written and the script fails.
-"""
 import argparse
 import re
 import sys

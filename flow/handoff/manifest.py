@@ -1,17 +1,3 @@
-"""The hand-off's MANIFEST.txt: what each file is, the SRAM cells that its GDS
-files leave empty and where they stand, how sign-off's DRC and LVS took them,
-quoted from the sign-off reports, and which views of the 1.2 GHz grade and of
-the spare-cell configurations equal release 1.0's, with the spare levels' mean
-clock insertion delays beside release 1.0's.
-
-The empty cells and their placements are read from the GDS files themselves,
-and a sign-off report is quoted only where its inputs name the same GDS (by
-sha256) that the hand-off holds. A view of the grade that is missing fails the
-script after the listing is written, and so does a spare view that is missing,
-a spare LEF, pin order or kept top netlist or SPEF that differs from release
-1.0's, or a spare level's SDC without its insertion delays. Runs with KLayout's
-Python module.
-"""
 import argparse
 import hashlib
 import json
@@ -390,6 +376,7 @@ for relative in files:
 with open(args.output, "w") as channel:
     channel.write("\n".join(out) + "\n")
 print(f"manifest: {len(files)} files listed in {args.output}")
+# missing or differing views fail the script after the listing is written
 failed = False
 if groups[None]:
     print(f"manifest: FAIL {len(groups[None])} views of the 1.2 GHz grade missing or not comparable, "

@@ -1,11 +1,8 @@
-# The timer writes the SDC once the project's constraints are read on the
-# routed layout with its clock tree. Port delays that the constraints give
-# against a clock's mean arrival at the level's registers are resolved to
-# numbers with the mean insertion delay at one corner, so each corner gets a
-# file of its own and hold at SS reads the same boundary as hold at FF.
 set level $::env(HANDOFF_BLOCK)
 set mode $::env(HANDOFF_MODE)
 set output $::env(HANDOFF_SDC)
+# delays given against the mean clock arrival resolve with one corner's mean,
+# so each corner gets a file and hold at SS reads the same boundary as at FF
 set corner $::env(HANDOFF_CORNER)
 if {$corner ni {slow fast}} {
   error "HANDOFF_CORNER must be slow or fast, not $corner"

@@ -1,7 +1,3 @@
-"""Writes the bad input of the release comparison: a reference and a build of
-fte_shard whose netlists and DEF are equal and whose GDS differ in the dates
-and in one corner of one rectangle. The comparison must report that record."""
-
 import argparse
 import os
 import struct
@@ -47,6 +43,8 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
 
+# the netlists and DEF are equal, and the GDS differ in the dates and in one
+# corner of one rectangle, which the comparison must report
 builds = {"reference": ((2026, 12, 22, 9, 0, 0), 1620), "build": ((2026, 12, 23, 17, 30, 0), 1622)}
 for name, (date, corner) in builds.items():
     folder = os.path.join(args.output, name, "fte_shard")
