@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Proves a netlist of the flow equal to the RTL with gatesyn's reference and eqcheck."""
 import argparse
 import os
 import re
