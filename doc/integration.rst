@@ -450,3 +450,95 @@ The signed-off build uses a shard outline of 91.1 x 182.2 um and a die of
 212.22 x 416.61 um, at 54.2% shard utilization. Every level and the ECO build
 give SIGNOFF PASS in release 1.0 (commit 6029097), and ``signoff/pending`` is
 empty.
+
+Known weaknesses
+----------------
+
+- Two mutants survive the bench, each listed with its reason in the
+  Jerboa-FTE testbench, section Mutant survivors: the READ kind's valid term in
+  the compare stage and the counter reader's unit register, both judged
+  unobservable at the ports and at the SRAM models. The sign-off command's
+  bars are met at both levels.
+- Three of the bench's checks look into the metadata SRAM model (writes
+  counted and logged, a read made to disagree with its index), so they rest
+  on the model's pins behaving as the kit's SRAM does. While the index-fault
+  read is made, every assertion is held off (``$assertoff``), because the
+  RTL's own assertion on the split record fires on exactly that read.
+- The bench's ``counters`` run takes about 15 s alone (2^20 lookups for bit 20
+  of a counter), so the eleven runs take about 18 s together against the 40 s
+  allowed.
+- DRC is judged on sampled windows (38 of 190 in the shard, 185 of 924 in the
+  top), as the sign-off command samples dies of this size. Four more draws on
+  the shard and two on the top passed too (run record: DRC on further
+  windows), but their union was not counted.
+- The scan bypass of the reset synchronizer is a multiplexer written as
+  ``?:``. It passes because ``core_rst_n`` is not named a reset in synthesis,
+  and a bypass cell behind a wrapper would not depend on that.
+- The crossings listed as ``other`` (the synchronous capture of ``hresetn``
+  and both resets in shift mode) rest on their written reasons, and shift mode
+  is not searched for crossings.
+- The func-mode budgets of the scan ports and of ``core_rst_n`` (100 ps) are
+  the project's choice, because the specification gives them only in shift
+  mode.
+- The hand-off SDC files are written in a session that holds both corners.
+  The driving cell's library is renamed to the FF one in the ``fast`` files,
+  and the check loads each file with its own corner's Liberty.
+- The grade's SRAM derate (1.52 late, 0.69 early) acts on the macros' cell
+  delays only, and their setup and hold times keep their typical 50 ps. The
+  derate is the kit's median standard-cell ratio, not a characterization of
+  the SRAM.
+- The grade's shard outputs keep 15 ps a side of the 806 ps crossing over the
+  worst measured groups (run record: Spine crossings for the 1.2 GHz grade).
+  The split was measured on release 1.0's layouts, and the grade's shard has a
+  shorter insertion delay (183.8 ps against 211.4 ps at SS), so only flat
+  timing of the grade, which passes, judges the boundary as built.
+- The grade's top holds the buffers at the scan chains' tails through
+  placement, because setup repair at 833 ps removed two of them and the chain
+  reordering needs them.
+- The macro-path figures of the grade are estimates that rest on the
+  typical-only SRAM views, as in release 1.0.
+- The spare base's utilization reads 54.43% against the band's ceiling of
+  54.5%, about 12 um2 of cells. It rests on the spare flip-flops joining the
+  tree after it is built. As sinks of the tree they changed its clustering,
+  and hold repair then put the base at 54.6 to 54.9% (run record: Spare-cell
+  base and the late change as a metal-only ECO).
+- The spare shard's mean clock insertion delay is 200.7 ps at SS and 120.2 ps
+  at FF against release 1.0's 211.4 and 129.9 ps, and release 1.0's top tree
+  is kept as built for the latter. No limit holds the difference. Flat timing
+  across both levels judges the crossings, and its worst hold path at FF lies
+  inside a shard.
+- The spare shard signs off with less hold than release 1.0's (+6.0 ps, and
+  +5.4 ps after the metal-only change, against +8.5 ps).
+- A spare flip-flop hangs on the nearest leaf of the tree, so its skew was not
+  balanced by the tree builder. A change that uses one must time it. The
+  present change uses none, and no change has yet been tried that does.
+- The metal-only change realizes only the functions that its table lists
+  (AND-OR, OR-AND, AND and OR of two to five inputs, NAND, NOR, inversion,
+  exclusive OR, buffer), and any other gate in a changed cone stops the stage.
+  The changed cones are found by random simulation as in release 1.0.
+- The floorplan and scan check reads release 1.0's setup on the spare builds,
+  which holds while the spare setup adds only the clusters.
+- The SRAM-input estimate names and leaves out 16 write-data pins of the
+  metadata SRAM, which are tied off and so untimed.
+- Low-power grade: the sign-off command's testbench runs in Verilator, and
+  whether a failed macro-gate assertion fails it there was not checked. That
+  is the sign-off command's own behaviour, which the project does not test.
+  The assertion was seen to fail a ``make lp-bench`` run with a gate held open
+  (17,486 failures), and ``make lp-bench`` runs in CI and in ``make signoff``.
+- Low-power grade: its sign-off hold is +4.1 ps at FF, on an input port path,
+  against release 1.0's +8.5 ps. Flat timing reads +8.8 ps at FF.
+- Low-power grade: its layout frees the platform's delay cells (HB*) for hold
+  repair, which release 1.0's setup bars with the other smallest sizes, and
+  2,076 of them stand in the routed shard. The power saving rests on the
+  kit's SRAM view, which charges every clock edge whatever ``ce`` is, so it is
+  an estimate.
+- Low-power grade: no further register group was gated (the Jerboa-FTE plan,
+  section Low-power grade: gated macro clocks).
+- Low-power grade: a flat-timing run on the working build, before the
+  recorded sign-off runs, read +270.4 ps of setup at FF where the release run
+  reads +259.7 ps. The top's parasitics that it read differed and are not
+  kept, so the cause was not traced (run record: Low-power grade, section Own
+  checks).
+- The Murphi models leave out the spine, response back-pressure, ages,
+  counters, FULL, resets and levels above 2 (Murphi models of the shard
+  pipeline and the mover, section What the models leave out).

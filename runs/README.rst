@@ -339,6 +339,9 @@ the level without fill, in um2; utilization counts macros and taps too.
      - 14, 8 and 10 flow outputs equal to builds of commits 6029097, bf4449e and 4567bdd; low-power shard 54.0%
      - Low-power grade
 
+``releases.rst`` (Releases) records each release in a section of its own: its
+commit, its release run and wall times, its verdicts and what it closed.
+
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 layouts of commit 8a1817d (runs of their own with ``--record``, because a
 release run only compares), ``cells_changed`` recorded on the build of commit
