@@ -142,6 +142,65 @@ is the register that drives the macro's ``ce``, and the gate is open while
 Because a gate stuck open changes nothing at the ports, an assertion beside each
 gate checks the rule in every testbench run outside reset.
 
+The two-slot derivative (``fte_shard_pair``) keeps the slots of every bucket in
+two ``fakeram7_256x256`` macros. Its ports, function and timing at the ports
+are those of the other shards, cycle for cycle.
+
+.. list-table:: Slot words of bucket ``b`` in the two-slot derivative
+   :header-rows: 1
+
+   * - Macro
+     - Word
+     - Bits [127:0]
+     - Bits [255:128]
+   * - pair 0 (``g_pair[0].u_pair``)
+     - ``b``
+     - slot 0
+     - slot 1
+   * - pair 1 (``g_pair[1].u_pair``)
+     - ``b``
+     - slot 2
+     - slot 3
+
+Each half holds its slot in the 128-bit layout of the other shards (key,
+value, stored hash). The macros have no write mask, so a pass that writes a
+slot writes the whole word of its pair. The target is the slot that the pass
+writes, and its partner is the other half of the same word (slot ``t XOR 1``).
+
+.. list-table:: Passes that write a pair macro
+   :header-rows: 1
+
+   * - Pass
+     - Target
+     - Target half
+     - Partner half
+   * - INSERT into a slot
+     - lowest free slot of the meta word read by the same pass
+     - the new entry
+     - the partner slot as read by the same pass
+   * - UPDATE of a slot entry
+     - the slot whose key matched
+     - the entry with its new value
+     - the partner slot as read by the same pass
+   * - mover write pass, low or high bucket
+     - both pairs
+     - the mover buffer's copy of the slot
+     - the mover buffer's copy of the partner slot
+
+No other pass writes a pair macro: a LOOKUP, a DELETE (which clears the valid
+bit in the meta word only), an INSERT, UPDATE or DELETE that acts on the stash
+or on the mover buffer or returns EXISTS, FULL or MISS, and the post-reset clear
+(meta words only). The partner half of an INSERT or UPDATE is correct because
+no other writer of the same bucket can reach its WRITE edge between the pass's
+READ and WRITE edges (bucket hold), so the word read is the word in the macro.
+
+In the derivative each pair macro and the meta macro has its own clock gate,
+whose enable is the register that drives that macro's ``ce``, with the
+low-power grade's rule and assertion: a macro's clock pulses only on edges at
+which its ``ce`` is high, and the gate is open while ``scan_en`` is high. A read
+clocks all three macros, an operation's slot write its pair macro and the meta
+macro, and a mover write pass all three.
+
 Mover
 -----
 
