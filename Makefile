@@ -15,6 +15,9 @@ PYTHON ?= python3
 -include flow/handoff_spare.mk
 -include flow/low_power.mk
 -include flow/lp_checks.mk
+-include flow/pair.mk
+-include flow/pair_bench.mk
+-include flow/pair_checks.mk
 -include flow/release.mk
 
 .PHONY: help cases model-selftest model lock ci signoff handoff

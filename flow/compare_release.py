@@ -18,6 +18,8 @@ LEVELS = {
     "fte_shard_spare_eco": ["6_final.v", "6_final.def", "6_final.gds"],
     "fte_top_spare": ["6_final.def", "6_final.gds"],
     "fte_top_spare_eco": ["6_final.def", "6_final.gds"],
+    "fte_shard_lp": ["1_synth.v", "6_final.v", "6_final.def", "6_final.gds"],
+    "fte_top_lp": ["6_final.def", "6_final.gds"],
 }
 RELEASE_1_0 = ["fte_shard", "fte_shard_eco", "fte_top", "fte_top_eco"]
 

@@ -82,11 +82,12 @@ grade-macro-estimate:
 	$(MAKE) --no-print-directory grade-macro-paths
 	$(MAKE) --no-print-directory grade-sram-inputs
 
-# SRAM inputs: label, routed shard and constraints of each row
+# SRAM inputs: label, routed shard, constraints and, where not five, the macro count of each row
 GRADE_SRAM_SHARDS ?= release_1.0:$(BUILD)/fte_shard:constraints/fte_shard.func.sdc \
   fte_shard_1g2:$(BUILD)/fte_shard_1g2:constraints/fte_shard_1g2.func.sdc \
   fte_shard_spare:$(BUILD)/fte_shard_spare:constraints/fte_shard.func.sdc \
-  fte_shard_lp:$(BUILD)/fte_shard_lp:constraints/fte_shard.func.sdc
+  fte_shard_lp:$(BUILD)/fte_shard_lp:constraints/fte_shard.func.sdc \
+  fte_shard_pair:$(BUILD)/fte_shard_pair:constraints/fte_shard.func.sdc:3
 GRADE_SRAM_REPORT = $(GRADE_REPORTS)/sram_inputs.txt
 
 # A shard whose files are missing, or whose session stops or leaves out its
@@ -103,12 +104,13 @@ grade-sram-inputs:
 	echo "sram_inputs: ESTIMATES, no constraints changed: the SRAM macros' setup time scaled by $$ratio, the late macro derate read from $(GRADE_DERATE_SDC) (set_timing_derate -late $$ratio -cell_delay [get_lib_cells */fakeram*]), setup at SS; hold at FF with the macros' Liberty hold time, unscaled; each row names its build folder and constraints" \
 	  | tee $$report; \
 	for shard in $(GRADE_SRAM_SHARDS); do \
-	  label=$${shard%%:*}; rest=$${shard#*:}; dir=$${rest%%:*}; sdc=$${rest#*:}; \
+	  label=$${shard%%:*}; rest=$${shard#*:}; dir=$${rest%%:*}; rest=$${rest#*:}; sdc=$${rest%%:*}; \
+	  count=$$(case $$rest in *:*) echo $${rest#*:};; *) echo 5;; esac); \
 	  for corner in slow fast; do \
 	    row=$$(case $$corner in slow) echo "SS setup";; fast) echo "FF hold";; esac); \
 	    log=$(GRADE_REPORTS)/sram_inputs.$$label.$$corner.log; \
 	    rm -f $$log $(GRADE_REPORTS)/sram_inputs.$$label.$$corner.tsv; \
-	    SRAM_BUILD=$$dir SRAM_SDC=$$sdc SRAM_CORNER=$$corner SRAM_RATIO=$$ratio SRAM_LABEL=$$label \
+	    SRAM_BUILD=$$dir SRAM_SDC=$$sdc SRAM_CORNER=$$corner SRAM_RATIO=$$ratio SRAM_LABEL=$$label SRAM_MACRO_COUNT=$$count \
 	    SRAM_OUT=$(GRADE_REPORTS) $(CHECK_PNR_RUN) -log $$log flow/grade/sram_inputs.tcl > /dev/null 2>&1; \
 	    code=$$?; \
 	    if [ $$code -eq 0 ] && [ "$$(grep -s -c "^sram_inputs: $$label $$row: " $$log)" = 1 ] \

@@ -38,7 +38,7 @@ lp-check-scan-shift:
 
 # unknown control outputs after reset, the 20 macro clock pins behind their
 # gates counted with them
-lp-check-xprop-rtl lp-check-xprop-synth lp-check-xprop-final: XPROP_DEFINES = XCHECK_MACRO_CLOCKS
+lp-check-xprop-rtl lp-check-xprop-synth lp-check-xprop-final: XPROP_DEFINES = XCHECK_MACRO_CLOCKS XCHECK_MACRO_CLOCK_COUNT=20
 lp-check-xprop-rtl: XPROP_OUT = $(CHECKS_OUT)/xprop_lp
 lp-check-xprop-synth: XPROP_OUT = $(CHECKS_OUT)/xprop_lp
 lp-check-xprop-final: XPROP_OUT = $(CHECKS_OUT)/xprop_lp

@@ -18,6 +18,14 @@ module xcheck_tb;
 `else
   localparam int MACRO_CLOCKS = 0;
 `endif
+  // a configuration may give the number of macro clock pins that it expects
+`ifdef XCHECK_MACRO_CLOCK_COUNT
+  localparam int EXPECTED_MACRO_CLOCKS = `XCHECK_MACRO_CLOCK_COUNT;
+`else
+  localparam int EXPECTED_MACRO_CLOCKS = -1;
+`endif
+  int macro_clocks_bound = 0;
+  bit count_failed = 1'b0;
 
   logic        core_clk = 1'b0;
   logic        hclk = 1'b0;
@@ -133,7 +141,11 @@ module xcheck_tb;
     repeat (RUN_CYCLES) @(negedge core_clk);
 
     $display("xcheck: %0d samples of %0d control outputs and %0d macro clock pins, from core cycle %0d of reset to %0d cycles after it",
-             samples, 6 + 16, MACRO_CLOCKS, CHECK_FROM, RUN_CYCLES);
+             samples, 6 + 16, EXPECTED_MACRO_CLOCKS < 0 ? MACRO_CLOCKS : macro_clocks_bound, CHECK_FROM, RUN_CYCLES);
+    if (EXPECTED_MACRO_CLOCKS >= 0 && macro_clocks_bound != EXPECTED_MACRO_CLOCKS) begin
+      $error("xcheck: FAIL %0d macro clock pins watched, %0d expected", macro_clocks_bound, EXPECTED_MACRO_CLOCKS);
+      count_failed = 1'b1;
+    end
     if (ready_cycle < 0) begin
       $display("xcheck: the request lanes were not both ready by the end");
     end else begin
@@ -143,7 +155,7 @@ module xcheck_tb;
     foreach (unknown[name]) begin
       $error("xcheck: FAIL %s unknown in %0d samples, first at core cycle %0d", name, unknown[name], first_seen[name]);
     end
-    if (unknown.num() == 0) begin
+    if (unknown.num() == 0 && !count_failed) begin
       $display("xcheck: PASS");
     end else begin
       $display("xcheck: FAIL %0d control outputs unknown", unknown.num());
@@ -160,6 +172,10 @@ module xcheck_macro_clock (
   input logic clk
 );
 
+  initial begin
+    xcheck_tb.macro_clocks_bound++;
+  end
+
   always @(posedge xcheck_tb.core_clk) begin
     #(xcheck_tb.CORE_PERIOD / 4);
     if (xcheck_tb.checking) begin
@@ -172,4 +188,7 @@ endmodule
 `ifdef XCHECK_MACRO_CLOCKS
 bind fakeram_256x128 xcheck_macro_clock u_xcheck_clock (.clk (clk));
 bind fakeram7_256x32 xcheck_macro_clock u_xcheck_clock (.clk (clk));
+`ifdef XCHECK_PAIR_MACROS
+bind fakeram7_256x256 xcheck_macro_clock u_xcheck_clock (.clk (clk));
+`endif
 `endif

@@ -1,4 +1,4 @@
-source flow/fte_shard/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/fte_shard/setup.tcl"}]
 source flow/lib/scan.tcl
 set stage $::env(CHECK_STAGE)
 read_db $build_dir/$stage.odb
@@ -65,6 +65,9 @@ verdict utilization $faults
 
 # macros: slot2 and slot3 flush east (R0), slot0 and slot1 across the channel (MY), meta west of them, centred (R0)
 set faults {}
+if {[info exists macro_layout] && $macro_layout eq "pair"} {
+  source flow/checks/check_pair_macros.tcl
+} else {
 set slots {}
 set meta {}
 foreach inst [$block getInsts] {
@@ -110,6 +113,7 @@ if {[dict size $slots] != 4 || [llength $meta] != 1} {
   if {$centre_offset > 1.0} {
     lappend faults [format "meta is %.2f um off the centre" $centre_offset]
   }
+}
 }
 verdict macros $faults
 

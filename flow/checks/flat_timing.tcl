@@ -6,6 +6,10 @@ set out_dir $::env(FLAT_OUT)
 set build [expr {[info exists ::env(FLAT_BUILD)] ? $::env(FLAT_BUILD) : "build"}]
 file mkdir $out_dir
 set macro_masters {fakeram_256x128 fakeram7_256x32}
+# the two-slot derivative's shard
+if {[info exists ::env(FLAT_MACROS)] && $::env(FLAT_MACROS) ne ""} {
+  set macro_masters $::env(FLAT_MACROS)
+}
 set shards {u_shard0 u_shard1 u_shard2 u_shard3}
 set failures {}
 

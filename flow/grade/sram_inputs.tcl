@@ -10,7 +10,7 @@ set sdc_file $::env(SRAM_SDC)
 set corner $::env(SRAM_CORNER)
 set ratio $::env(SRAM_RATIO)
 set label $::env(SRAM_LABEL)
-set macro_masters {fakeram_256x128 fakeram7_256x32}
+set macro_count [expr {[info exists ::env(SRAM_MACRO_COUNT)] ? $::env(SRAM_MACRO_COUNT) : 5}]
 
 if {$corner ni {slow fast}} {
   error "sram_inputs: SRAM_CORNER is slow or fast, not $corner"
@@ -26,6 +26,9 @@ foreach file [list $build_dir/6_final.odb $build_dir/6_final.spef $sdc_file] {
 
 # libraries of the corner, SLVT included for the grade's repair cells
 read_db $build_dir/6_final.odb
+set macro_masters [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
+}]]
 set tag [dict get {slow SS fast FF} $corner]
 set platform $::env(PLATFORM_DIR)
 foreach vt {LVT RVT SLVT} {
@@ -53,10 +56,10 @@ if {[string trim $unclocked] ne ""} {
 puts [format "sram_inputs: %s %s mean insertion delay of core_clk at the registers: %.1f ps" \
         $label [dict get {slow SS fast FF} $corner] [mean_clock_arrival core_clk $corner]]
 
-# every input of the five macros but the clock
+# every input of the macros but the clock
 set macros [get_cells -quiet [lmap inst [block_instances $macro_masters] { $inst getName }]]
-if {[llength $macros] != 5} {
-  error "sram_inputs: [llength $macros] macros in $build_dir/6_final.odb, not 5"
+if {[llength $macros] != $macro_count} {
+  error "sram_inputs: [llength $macros] macros in $build_dir/6_final.odb, not $macro_count"
 }
 set input_pins {}
 set clock_pin [dict create]

@@ -87,6 +87,22 @@ proc instance_center {inst} {
 # are cut into horizontal bands, one a chain, and each band into an even number
 # of strips walked east and west in turn, so a chain starts and ends at the west
 # edge beside its ports.
+# the flops of ORDER regrouped by the net on their clock pin, each group in
+# its first member's place and in the order that it had
+proc scan_order_by_clock {order} {
+  set groups [dict create]
+  foreach flop $order {
+    set clock [[[lindex $flop 0] findITerm CLK] getNet]
+    set name [expr {$clock eq "NULL" ? "" : [$clock getName]}]
+    dict lappend groups $name $flop
+  }
+  set grouped {}
+  dict for {name members} $groups {
+    lappend grouped {*}$members
+  }
+  return $grouped
+}
+
 proc stitch_scan_chains {inputs outputs strip_height} {
   set block [ord::get_db_block]
   set chain_count [llength $inputs]
@@ -130,6 +146,13 @@ proc stitch_scan_chains {inputs outputs strip_height} {
       } else {
         lappend order {*}[lsort -integer -index 1 $members]
       }
+    }
+
+    # A setup may ask for the flops behind one clock gate to follow each other.
+    # A chain that hops between gated branches needs hold padding at each hop,
+    # because the tree builder balances those branches only coarsely.
+    if {[info exists ::scan_group_by_clock] && $::scan_group_by_clock} {
+      set order [scan_order_by_clock $order]
     }
 
     set previous [port_net [lindex $inputs $chain]]
