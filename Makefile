@@ -27,6 +27,7 @@ help:
 	@echo "make signoff    every configuration from a clean checkout to GDS, then sign-off and the own checks"
 	@echo "make signoff-spare  the spare-cell base, its metal-only change and the tops around them"
 	@echo "make signoff-lp the low-power grade's shard and the top around it"
+	@echo "make signoff-pair  the two-slot derivative's shard and the top around it"
 	@echo "make model      Murphi models of the shard pipeline and mover"
 	@echo "make cases      regenerate tests/cases from the reference model"
 
@@ -67,20 +68,26 @@ ci: model-selftest
 	signoff run signoff/fte_top_lp.toml --only lock,design --out $(CI_OUT)/fte_top_lp -j $(CI_JOBS)
 	$(MAKE) lp-bench
 	signoff run signoff/fte_shard_lp.toml --early build/fte_shard_lp/3_place.def --out $(CI_OUT)/fte_shard_lp.early -j $(CI_JOBS)
+	$(MAKE) pair-rtl fte_shard_pair-place
+	$(MAKE) pair-check-floorplan pair-test-checks PAIR_CHECK_STAGE=3_place
+	signoff run signoff/fte_shard_pair.toml --only lock,bench --out $(CI_OUT)/fte_shard_pair -j $(CI_JOBS)
+	signoff run signoff/fte_top_pair.toml --only lock,design --out $(CI_OUT)/fte_top_pair -j $(CI_JOBS)
+	$(MAKE) pair-bench
+	signoff run signoff/fte_shard_pair.toml --early build/fte_shard_pair/3_place.def --out $(CI_OUT)/fte_shard_pair.early -j $(CI_JOBS)
 
 # every level from a clean checkout to GDS, then sign-off and the own checks;
 # a failing step is reported and the rest still runs. The flows run one after
-# another at their own thread counts; the six shards' sign-off runs then go
+# another at their own thread counts; the seven shards' sign-off runs then go
 # side by side at 2 threads each, and the tops', which read the shards'
-# verdicts, after them in two groups of three at 5 threads, which keeps six
-# tops' memory off the machine at once.
+# verdicts, after them in groups of four and three at 4 threads, which keeps
+# seven tops' memory off the machine at once.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_GROUP_JOBS ?= 3
 SIGNOFF_SHARD_JOBS ?= 2
-SIGNOFF_TOP_JOBS ?= 5
+SIGNOFF_TOP_JOBS ?= 4
 SIGNOFF_FLAGS ?= --release
-SIGNOFF_SHARDS = fte_shard fte_shard_eco fte_shard_1g2 fte_shard_spare fte_shard_spare_eco fte_shard_lp
-SIGNOFF_TOPS = fte_top fte_top_eco fte_top_1g2 fte_top_spare fte_top_spare_eco fte_top_lp
+SIGNOFF_SHARDS = fte_shard fte_shard_eco fte_shard_1g2 fte_shard_spare fte_shard_spare_eco fte_shard_lp fte_shard_pair
+SIGNOFF_TOPS = fte_top fte_top_eco fte_top_1g2 fte_top_spare fte_top_spare_eco fte_top_lp fte_top_pair
 
 # signoff_group CONFIGURATIONS, THREADS: their sign-off runs side by side,
 # each logged beside its report folder, then the verdict line of each
@@ -106,15 +113,17 @@ signoff:
 	$(MAKE) fte_top_1g2-final fte_top_1g2-gds fte_top_1g2-grid || status=1; \
 	$(MAKE) spare-flows || status=1; \
 	$(MAKE) lp-flows || status=1; \
+	$(MAKE) pair-rtl pair-flows || status=1; \
 	$(call signoff_group,$(SIGNOFF_SHARDS),$(SIGNOFF_SHARD_JOBS)) \
-	$(call signoff_group,$(wordlist 1,3,$(SIGNOFF_TOPS)),$(SIGNOFF_TOP_JOBS)) \
-	$(call signoff_group,$(wordlist 4,6,$(SIGNOFF_TOPS)),$(SIGNOFF_TOP_JOBS)) \
+	$(call signoff_group,$(wordlist 1,4,$(SIGNOFF_TOPS)),$(SIGNOFF_TOP_JOBS)) \
+	$(call signoff_group,$(wordlist 5,7,$(SIGNOFF_TOPS)),$(SIGNOFF_TOP_JOBS)) \
 	$(MAKE) own-checks || status=1; \
 	FLAT_TOP_BLOCK=fte_top_eco FLAT_SHARD_BLOCK=fte_shard_eco \
 	  $(MAKE) check-flat-timing FLAT_OUT=build/checks/flat_timing_eco || status=1; \
 	$(MAKE) grade-own-checks || status=1; \
 	$(MAKE) spare-own-checks || status=1; \
 	$(MAKE) lp-own-checks lp-bench lp-power-groups || status=1; \
+	$(MAKE) pair-own-checks pair-bench pair-power-groups pair-paths || status=1; \
 	$(MAKE) grade-macro-estimate grade-path-classes || status=1; \
 	$(MAKE) grade-path-classes GRADE_PATH_LEVEL=fte_top || status=1; \
 	exit $$status
@@ -132,6 +141,16 @@ signoff-spare:
 	$(call signoff_group,fte_shard_spare fte_shard_spare_eco) \
 	$(call signoff_group,fte_top_spare fte_top_spare_eco) \
 	$(MAKE) spare-own-checks || status=1; \
+	exit $$status
+
+# the two-slot derivative (the Jerboa-FTE plan, Two-slot derivative)
+.PHONY: signoff-pair
+signoff-pair:
+	status=0; \
+	$(MAKE) pair-rtl pair-flows || status=1; \
+	$(call signoff_group,fte_shard_pair,$(SIGNOFF_JOBS)) \
+	$(call signoff_group,fte_top_pair,$(SIGNOFF_JOBS)) \
+	$(MAKE) pair-own-checks pair-bench pair-power-groups pair-paths || status=1; \
 	exit $$status
 
 # the low-power grade (the Jerboa-FTE plan, Low-power grade: gated macro clocks)
@@ -211,5 +230,6 @@ handoff: $(HANDOFF)/fte_top/fte_top.lef
 	$(PYTHON_EXE) flow/handoff/manifest.py --handoff $(HANDOFF) --output $(HANDOFF)/MANIFEST.txt \
 	  --report fte_shard=build/signoff/fte_shard/report.json --report fte_top=build/signoff/fte_top/report.json \
 	  --report fte_shard_1g2=build/signoff/fte_shard_1g2/report.json --report fte_top_1g2=build/signoff/fte_top_1g2/report.json \
-  $(foreach level,fte_shard_spare fte_shard_spare_eco fte_top_spare fte_top_spare_eco fte_shard_lp fte_top_lp,--report $(level)=build/signoff/$(level)/report.json)
+  $(foreach level,fte_shard_spare fte_shard_spare_eco fte_top_spare fte_top_spare_eco fte_shard_lp fte_top_lp \
+    fte_shard_pair fte_top_pair,--report $(level)=build/signoff/$(level)/report.json)
 	@ls -R $(HANDOFF)

@@ -7,7 +7,8 @@ Jerboa-FTE plan carries each fix.
 R1 to R10 come from the review of the first plan, S1 to S5 from the review
 of the fixed plan, G1 to G5 from the review of the 1.2 GHz speed grade, and E1
 to E4 from the review of the spare-cell base and the metal-only late change,
-and L1 and L2 from the review of the low-power grade. A
+L1 and L2 from the review of the low-power grade, and P1 to P4 from the
+review of the two-slot derivative. A
 covering run is named as a testbench run
 (``+test=NAME``), a model run of ``model/murphi/run_models.sh``, an RTL
 assertion or a layout check. A row that names a run states what must show the
@@ -152,3 +153,23 @@ fix, and the run records say whether it did.
      - minor
      - Estimate corrected and the goals' derivation stated. The shard goal keeps about 2.6 mW of margin on the estimate.
      - sign-off ``goals`` of ``fte_shard_lp`` and ``fte_top_lp`` (27.85 and 118.84 mW in their recorded runs and in release 1.3's release run) and the power report by group before and after (``make lp-power-groups``, run record: Low-power grade)
+   * - P1
+     - INSERT A into slot 0, INSERT B into slot 1, DELETE A (valid bits 0010), then INSERT C into the same bucket. C hits no key, so a partner half chosen by the key hits selects nothing, DECIDE writes pair 0 as C with a zero partner, and a LOOKUP of B returns MISS. An INSERT's target is the lowest free slot, not a hit.
+     - serious
+     - The write target is computed once in COMPARE (an UPDATE's hit, an INSERT's lowest free slot of the meta word read on the same edge) and DECIDE uses it. The partner is the target's other half (slot ``t XOR 1``), registered in COMPARE and again in DECIDE.
+     - ``+test=pair`` (the case and its variants, target odd and even in both pairs) in the derivative's testbench runs, ``make pair-bench`` and the sign-off of ``fte_shard_pair``; nine hand mutants of the pair write path, each killed by it (run record: Two-slot derivative); the sign-off mutants of ``fte_shard_pair``
+   * - P2
+     - The partner word is registered twice, so the pair path takes 256 flip-flops, not 128. With the partner multiplexer and the wider write-data multiplexers it adds about 146 um2, less 32 um2 of smaller macros, which puts the shard at about 54.7% of the core, above the band's 54.5%.
+     - serious
+     - Estimate corrected. About 40 um2 is recovered in layout with the outline kept, and three failed attempts leave a listed miss.
+     - the targets check on the routed derivative (``make pair-own-checks``) and the area by group of each attempt in the run record
+   * - P3
+     - Four of the spare base's cluster sites (x = 64 um, y = 30 to 135 um) fall inside the pair column. Placed before global placement they overlap a macro, and dropped they leave mover-buffer registers beside pair 1's write pins about 51 um from the nearest cluster, beyond the 35 um reach.
+     - serious
+     - The derivative finds its own 14 cluster sites in the standard-cell area by query and measures the reach again.
+     - the placement stage's macro and placement checks, the spare reach check (``make pair-check-spare-reach``, with its bad input) and the floorplan and scan check on the routed derivative
+   * - P4
+     - The plan said that no macro stands in front of another's pin face, yet placed the meta macro at mid-height facing east across the datapath region from pair 0's write pins and pair 1's read pins. A check written from that rule fails the plan's own floorplan.
+     - minor
+     - The rule reads: no macro inside the datapath region, which is at least release 1.0's 18 um wide and sized from the congestion map.
+     - the floorplan and scan check on the routed derivative (``make pair-check-floorplan``), with its two bad inputs in ``make pair-test-checks``

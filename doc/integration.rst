@@ -112,6 +112,28 @@ view, and so does a session that ends without its verdict. ``make
 test-own-checks`` runs the check on a small bad input whose clock definition is
 missing (``tests/cases/checks/handoff_bad.sdc``).
 
+Two-slot derivative
+-------------------
+
+``fte_shard_pair`` is the low-power grade's shard with each bucket's four slots
+in two ``fakeram7_256x256`` macros, two slots a word, so that a shard holds
+three macros and the engine 12 (the Jerboa-FTE plan, Two-slot derivative). Its
+outline, pins, pin order, constraints, power grid and LEF abstract are release
+1.0's, byte for byte in the case of the LEF, so ``fte_top_pair`` is release
+1.0's top layout as built, timed with the derivative's shard views and merged
+again around its GDS. Its ports and behaviour at every port are those of
+release 1.0 with the late change.
+
+The derivative's shard reaches its registers with a mean insertion delay of
+184.2 ps at SS and 107.0 ps at FF, 27 and 23 ps earlier than the shard that
+the kept top's tree was balanced to. Flat timing across both levels judges
+the crossings (run record: Two-slot derivative). Its hand-off GDS holds
+``fakeram7_256x256`` and ``fakeram7_256x32`` as empty cells, two and one a
+shard, eight and four in the top, and chip assembly must merge in a layout for
+``fakeram7_256x256`` too. ``make handoff`` writes its views in
+``build/handoff/fte_shard_pair`` and ``fte_top_pair``, and the listing states
+which equal release 1.0's.
+
 SRAM macros in the GDS
 ----------------------
 

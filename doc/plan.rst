@@ -1022,3 +1022,187 @@ counters (0.59 mW, 445 registers) have an enable per counter, so gating them
 would take 12 gates for at most the counters' clock-pin power, about 2% of the
 shard's 27.8 mW, on registers that sign-off timing and the mutants already
 cover. The stash and mover-buffer entries are gated in every release.
+
+Two-slot derivative
+-------------------
+
+Release 1.4 adds ``fte_shard_pair`` and ``fte_top_pair``, a derivative of the
+low-power grade whose shard keeps each bucket's four slots in two
+``fakeram7_256x256`` macros, two slots a word, and the meta macro as before.
+The engine then holds 12 macros instead of 20. Capacity, function at every
+port cycle for cycle, outline, pins and pin order are those of release 1.0, so
+the shard drops into release 1.0's top as built, and the top is re-timed with
+the derivative's views and merged again, as the spare and low-power tops are.
+The power goals are the low-power grade's (34.0 and 143.5 mW). The kit's
+256x256 is 33.25 x 84 um with its 523 signal pins on the west edge at
+0.144 um on M4, twice as dense as the 256x128's. For static IR it is taken at
+8.0 mW, two 256x128s' worth, because an access moves the same bits as two of
+them.
+
+The shard's source is the frozen RTL with the late change, the low-power patch
+and then the derivative's patch (``eco/pair.patch``) applied to a copy, in that
+order. The memory map, the passes that write a pair word and the macro clock
+rule are in the interface specification, section Hash and table.
+
+Pair write
+~~~~~~~~~~
+
+A pass that writes one slot writes its whole pair word, the other half taken
+from the pass's own bucket read. COMPARE computes the write target once: an
+INSERT's lowest free slot of the meta word read on the same edge, an UPDATE's
+key hit. It registers the target and the partner half, the read word of slot
+``t XOR 1`` through a 128-bit four-way select. DECIDE takes the same target for
+its metadata update and registers the partner half again, because the read
+data changes two edges after READ while writers can leave INDEX on consecutive
+edges. At the WRITE edge each half of each pair word comes from the mover
+buffer in a mover write pass, from the new slot word where it is the target,
+and from the registered partner half otherwise. The bucket hold keeps every
+other writer of the bucket from reaching its WRITE edge between the pass's
+READ and WRITE edges, so the partner half is the word in the macro. The
+``ce`` register of each pair is the OR of its two slots' enables, and its
+macro clock gate takes that register as the low-power grade's gates do.
+
+The UPDATE's partner select follows the key compares and so lengthens the
+compare path. On the routed derivative the partner half reaches COMPARE with
++142.3 ps at SS, the slot hits with +203.7 ps, against +193.6 ps for the low-power
+grade's slot hits (``make pair-paths`` on the builds of commit 1ab71fe).
+
+Floorplan
+~~~~~~~~~
+
+The two pair macros stand in one column flush with the east edge (R0, pins
+facing west), pair 0 south and pair 1 north, 2 um apart, 170 um of the 180 um
+core height. The datapath region between the column's pin face and the meta
+macro is 18 um wide, release 1.0's channel width, with no macro in it. The
+meta macro stands west of it at mid-height with its pins facing east (MY), and
+the control region lies between it and the pin edge. The floorplan and scan
+check holds these rules on the routed derivative (``macro_layout pair`` in its
+setup).
+
+The first floorplan was judged at placement and global route. Nine gcell edges
+exceeded their adjusted capacity by one track each, all with free tracks,
+around the gap between the pair macros and at the meta macro's pin face,
+against 21 in the low-power grade, and detailed routing ended with no
+violation. The region therefore keeps 18 um, the least that the plan allows.
+What changed from the first floorplan was the clock and the spares, not the
+macros (see Size and Spare clusters).
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+Four of the spare base's sites fall inside the pair column, so the derivative
+places its 14 clusters on a grid of its own, found from the core and the pair
+column in the scan stage: two columns of seven over the standard-cell area
+west of the column. A first grid of three columns of four, with one more site
+beside each pair macro's write-data pins, left a counter register 35.7 um from
+a spare of one kind, beyond the 35 um reach. On the two-by-seven grid every
+register lies within 30.6 um of a spare gate of every kind (``make
+pair-check-spare-reach``, which measures from each register to the nearest
+spare of each kind).
+
+Size
+~~~~
+
+The pair path adds 256 flip-flops, the partner select and the wider write-data
+multiplexers. The derivative synthesizes to 13,272 cells (sign-off ``size``) and 2,062 um2 of
+standard cells, 192 um2 more than the low-power grade, and its macros are
+32 um2 smaller. The plan's estimate was 54.7% of the core before recovery; the
+first floorplan routed at 54.52%, above the band of 53.5 to 54.5%. Two causes
+of hold padding were found in it. Pair 1's clock gate was fed three levels
+above its leaf, below the root, and its write data took 108 hold buffers,
+where pair 0's gate reached the root and took none. And about 600 hold buffers
+stood on scan inputs, where chains stitched by place alone hopped between the
+gated clock branches of the stash entries and the mover-buffer slots, whose
+arrivals the tree builder balances only coarsely. The derivative feeds its
+macro gates four levels above the leaf and stitches the flops behind one gate
+together, a setting of the shared stitching step that the other
+configurations leave off. Area by group on the routed shard, without fill
+(``make pair-area-groups``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (um2)
+     - Low-power grade
+     - First floorplan
+     - Gates a level higher
+     - Chains by clock branch
+     - Final, spare grid 2 x 7
+   * - macros
+     - 5,969.0
+     - 5,937.1
+     - 5,937.1
+     - 5,937.1
+     - 5,937.1
+   * - registers
+     - 1,475.8
+     - 1,567.8
+     - 1,569.2
+     - 1,569.9
+     - 1,570.0
+   * - hold cells
+     - 118.0 (1,888)
+     - 67.4 (1,086)
+     - 69.9 (1,151)
+     - 21.9 (328)
+     - 23.2 (356)
+   * - clock tree
+     - 68.4
+     - 76.4
+     - 76.4
+     - 60.6
+     - 57.0
+   * - spares
+     - 21.4
+     - 21.4
+     - 21.4
+     - 21.4
+     - 21.4
+   * - taps
+     - 86.8
+     - 66.1
+     - 66.1
+     - 66.1
+     - 66.1
+   * - logic
+     - 898.9
+     - 983.5
+     - 974.4
+     - 971.7
+     - 987.0
+   * - total
+     - 8,638.3
+     - 8,719.7
+     - 8,714.4
+     - 8,648.8
+     - 8,661.8
+   * - utilization
+     - 54.0%
+     - 54.52%
+     - 54.49%
+     - 54.08%
+     - 54.16%
+
+The final layout is the last column, 54.2% in the band. Its hold cells drive
+56 scan inputs instead of 618 and one macro write-data pin instead of 121.
+
+Power and IR
+~~~~~~~~~~~~
+
+The kit's view charges the same energy on every clock edge of either macro
+size, so three gated macros draw 3.53 mW of instance power against the
+low-power grade's 5.53 mW, an artefact of the view rather than a saving that a
+real 256x256 would show. The partner registers add about 0.4 mW in the
+compare and decide stages. Sign-off power is 26.14 mW a shard against the goal
+of 34.0 mW, and the shard's static drop is 0.33% on VDD and 0.30% on VSS of its
+1% share, with the macros at 8.0 and 1.5 mW (recorded sign-off run of
+``fte_shard_pair``). All power figures rest on the kit's SRAM views and are
+estimates.
+
+Clock and crossings
+~~~~~~~~~~~~~~~~~~~
+
+The derivative's mean insertion delay at its registers is 184.2 ps at SS and
+107.0 ps at FF, 27 and 23 ps earlier than release 1.0's 211.4 and 129.9 ps, to
+which the kept top's tree was balanced, because fewer and larger macros leave
+a shallower tree. Flat timing across both levels judges the crossings.

@@ -129,7 +129,7 @@ HANDOFF_CHECK_OUT ?= $(HANDOFF_DIR)/checks
 # kit_liberty CORNER, THRESHOLD VOLTAGES
 kit_liberty = $(foreach vt,$(2),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
   INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
-  SEQ_$(vt)_$(1)_nldm_220123.lib)) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+  SEQ_$(vt)_$(1)_nldm_220123.lib)) $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram_256x128.lib fakeram7_256x32.lib fakeram7_256x256.lib)
 KIT_SS_LIBERTY = $(call kit_liberty,SS,LVT RVT)
 KIT_FF_LIBERTY = $(call kit_liberty,FF,LVT RVT)
 # the 1.2 GHz grade's shard holds SLVT cells too

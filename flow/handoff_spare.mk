@@ -3,8 +3,8 @@ SPARE_VIEW_CORNERS = slow typical fast
 HANDOFF_SPARE_FILES =
 
 # spare_shard_handoff CONFIGURATION, SETUP
-# The shards are built under the spare setup (or the low-power grade's, which
-# adds to it) with release 1.0's constraints, so their SDC are written under
+# The shards are built under the spare setup (or the low-power grade's or the
+# two-slot derivative's, which add to it) with release 1.0's constraints, so their SDC are written under
 # the same, each with its own clock tree.
 define spare_shard_handoff
 HANDOFF_SPARE_FILES += $(addprefix $(HANDOFF)/$(1)/,6_final.v 6_final.spef 6_final.gds pin_order.txt fte_shard.lef \
@@ -74,11 +74,14 @@ $(eval $(call spare_top_handoff,fte_top_spare,fte_shard_spare))
 $(eval $(call spare_top_handoff,fte_top_spare_eco,fte_shard_spare_eco))
 $(eval $(call spare_shard_handoff,fte_shard_lp,flow/fte_shard_lp/setup.tcl))
 $(eval $(call spare_top_handoff,fte_top_lp,fte_shard_lp))
+$(eval $(call spare_shard_handoff,fte_shard_pair,flow/fte_shard_pair/setup.tcl))
+$(eval $(call spare_top_handoff,fte_top_pair,fte_shard_pair))
 
 # load check of every new SDC and budget file, with the views that it belongs to
 HANDOFF_SPARE_CHECKS = $(call shard_checks,fte_shard_spare,LVT.RVT) $(call shard_checks,fte_shard_spare_eco,LVT.RVT) \
   $(call top_checks,fte_top_spare,fte_shard_spare,LVT.RVT) $(call top_checks,fte_top_spare_eco,fte_shard_spare_eco,LVT.RVT) \
-  $(call shard_checks,fte_shard_lp,LVT.RVT) $(call top_checks,fte_top_lp,fte_shard_lp,LVT.RVT)
+  $(call shard_checks,fte_shard_lp,LVT.RVT) $(call top_checks,fte_top_lp,fte_shard_lp,LVT.RVT) \
+  $(call shard_checks,fte_shard_pair,LVT.RVT) $(call top_checks,fte_top_pair,fte_shard_pair,LVT.RVT)
 HANDOFF_CHECKS += $(HANDOFF_SPARE_CHECKS)
 
 .PHONY: handoff-spare check-handoff-spare

@@ -14,7 +14,7 @@ PAIR_RTL_FILES = $(patsubst %/fte_sram_slot.sv,%/fte_sram_pair.sv,$(DESIGN_FILES
 PAIR_CHECKS = pair-check-flat-timing pair-check-scan-shift pair-check-xprop-rtl pair-check-xprop-synth \
   pair-check-xprop-final pair-check-floorplan pair-check-targets pair-check-spare-reach
 
-.PHONY: pair-own-checks pair-area-groups pair-test-checks $(PAIR_CHECKS)
+.PHONY: pair-own-checks pair-area-groups pair-test-checks pair-paths $(PAIR_CHECKS)
 
 # every check runs, and the target fails after them if any failed
 pair-own-checks:
@@ -56,15 +56,15 @@ pair-check-xprop-final:
 
 # floorplan and scan targets on the routed shard, read with the derivative's
 # own setup: the pair column, the datapath region and the meta macro
+PAIR_CHECK_STAGE ?= 6_final
 pair-check-floorplan:
-	$(call require,$(PAIR_CHECK_SHARD)/6_final.odb,check_floorplan)
+	$(call require,$(PAIR_CHECK_SHARD)/$(PAIR_CHECK_STAGE).odb,check_floorplan)
 	@mkdir -p $(CHECKS_OUT)/floorplan_pair
-	@status=0; FLOW_SETUP=flow/fte_shard_pair/setup.tcl BUILD_DIR=$(PAIR_CHECK_SHARD) CHECK_STAGE=6_final \
-	  $(CHECK_PNR_RUN) -log $(CHECKS_OUT)/floorplan_pair/check_floorplan.log flow/checks/check_floorplan.tcl \
-	  > /dev/null 2>&1 || status=1; \
-	grep "check_floorplan:" $(CHECKS_OUT)/floorplan_pair/check_floorplan.log \
-	  || echo "check_floorplan: FAIL the session left no verdict"; \
-	if [ $$status -ne 0 ] || ! grep -q "^check_floorplan: all checks pass on 6_final" $(CHECKS_OUT)/floorplan_pair/check_floorplan.log; then \
+	@log=$(CHECKS_OUT)/floorplan_pair/check_floorplan.$(PAIR_CHECK_STAGE).log; status=0; \
+	FLOW_SETUP=flow/fte_shard_pair/setup.tcl BUILD_DIR=$(PAIR_CHECK_SHARD) CHECK_STAGE=$(PAIR_CHECK_STAGE) \
+	  $(CHECK_PNR_RUN) -log $$log flow/checks/check_floorplan.tcl > /dev/null 2>&1 || status=1; \
+	grep "check_floorplan:" $$log || echo "check_floorplan: FAIL the session left no verdict"; \
+	if [ $$status -ne 0 ] || ! grep -q "^check_floorplan: all checks pass on $(PAIR_CHECK_STAGE)" $$log; then \
 	  echo "check_floorplan: FAIL on $(PAIR_CHECK_SHARD)"; exit 1; fi
 
 # targets that the sign-off command does not judge, with the spare base's
@@ -115,3 +115,28 @@ pair-test-checks:
 	  grep -q "$$words" $$log || { echo "failed without \"$$words\": $$log"; exit 1; }; \
 	  echo "failed as expected: $$log"; \
 	done
+
+# worst paths of the pair write, a report, beside the low-power grade's
+# classes that it has
+# pair_paths LABEL, BUILD, SETUP, LINES
+define pair_paths
+@mkdir -p $(CHECKS_OUT)/pair_paths
+$(call require,$(2)/6_final.odb $(2)/6_final.spef,pair_paths)
+@log=$(CHECKS_OUT)/pair_paths/$(1).log; status=0; FLOW_SETUP=$(3) BUILD_DIR=$(2) \
+  $(CHECK_PNR_RUN) -log $$log flow/pair_paths.tcl > /dev/null 2>&1 || status=1; \
+grep -E "^pair_paths: |^Error" $$log | sed 's/^pair_paths:/pair_paths $(1):/'; \
+if [ $$status -ne 0 ] || [ "$$(grep -c "^pair_paths: .* ps" $$log)" != $(4) ]; then \
+  echo "pair_paths: FAIL on $(1), log in $$log"; exit 1; fi
+endef
+
+pair-paths:
+	$(call pair_paths,fte_shard_lp,$(BUILD)/fte_shard_lp,flow/fte_shard_lp/setup.tcl,7)
+	$(call pair_paths,fte_shard_pair,$(PAIR_CHECK_SHARD),flow/fte_shard_pair/setup.tcl,13)
+
+# instance power by group from the sign-off runs' power reports, beside the
+# low-power grade's
+.PHONY: pair-power-groups
+pair-power-groups:
+	@mkdir -p $(BUILD)/pair
+	$(PYTHON) flow/power_groups.py --report fte_shard_lp $(BUILD)/signoff/fte_shard_lp/power/instances.tsv \
+	  --report fte_shard_pair $(BUILD)/signoff/fte_shard_pair/power/instances.tsv | tee $(BUILD)/pair/power_groups.txt

@@ -60,6 +60,21 @@ fte_shard_lp,setup_slack_ns,0.120026
 fte_shard_lp,synth_cells,12548
 fte_shard_lp,timed_endpoints,17574
 fte_shard_lp,wire_length_um,153911
+fte_shard_pair,bench_cycles,7081
+fte_shard_pair,bench_lookup_latency_cycles,11
+fte_shard_pair,bench_ops_per_cycle,1.653
+fte_shard_pair,cell_area_um2,2658.6
+fte_shard_pair,core_area_um2,15992.8
+fte_shard_pair,die_area_um2,16598.4
+fte_shard_pair,excepted_endpoints,0
+fte_shard_pair,exceptions,4
+fte_shard_pair,hold_slack_ns,0.012131
+fte_shard_pair,period_ns,0.909
+fte_shard_pair,power_mw,26.1444
+fte_shard_pair,setup_slack_ns,0.112117
+fte_shard_pair,synth_cells,13272
+fte_shard_pair,timed_endpoints,18562
+fte_shard_pair,wire_length_um,154678
 fte_shard_spare,bench_cycles,7081
 fte_shard_spare,bench_lookup_latency_cycles,11
 fte_shard_spare,bench_ops_per_cycle,1.653
@@ -155,6 +170,22 @@ fte_top_lp,setup_slack_ns,0.03939
 fte_top_lp,synth_cells,15418
 fte_top_lp,timed_endpoints,26770
 fte_top_lp,wire_length_um,279366
+fte_top_pair,bench_cycles,7081
+fte_top_pair,bench_lookup_latency_cycles,11
+fte_top_pair,bench_ops_per_cycle,1.653
+fte_top_pair,cell_area_um2,3704.44
+fte_top_pair,core_area_um2,87059.4
+fte_top_pair,die_area_um2,88413
+fte_top_pair,excepted_endpoints,236
+fte_top_pair,exceptions,20
+fte_top_pair,hold_slack_ns,0.010902
+fte_top_pair,max_delays_ns,12.909
+fte_top_pair,period_ns,0.909
+fte_top_pair,power_mw,112.024
+fte_top_pair,setup_slack_ns,0.03939
+fte_top_pair,synth_cells,15418
+fte_top_pair,timed_endpoints,26770
+fte_top_pair,wire_length_um,279366
 fte_top_spare,bench_cycles,7081
 fte_top_spare,bench_lookup_latency_cycles,11
 fte_top_spare,bench_ops_per_cycle,1.653

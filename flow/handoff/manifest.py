@@ -15,6 +15,8 @@ DESCRIPTIONS = [
     ("fte_top_spare*/6_final.spef", "parasitics of the routed layout, release 1.0's top kept as built"),
     ("fte_top_lp/6_final.v", "routed netlist, release 1.0's top kept as built"),
     ("fte_top_lp/6_final.spef", "parasitics of the routed layout, release 1.0's top kept as built"),
+    ("fte_top_pair/6_final.v", "routed netlist, release 1.0's top kept as built"),
+    ("fte_top_pair/6_final.spef", "parasitics of the routed layout, release 1.0's top kept as built"),
     ("*/6_final.gds", "layout, GDS (SRAM cells empty, see above)"),
     ("*/6_final.v", "routed netlist"),
     ("*/6_final.spef", "parasitics of the routed layout, one extraction for every corner"),
@@ -92,10 +94,12 @@ def level_views(level, release):
 # shard, and release 1.0's top kept around each. The top was routed against
 # release 1.0's shard abstract and stays as built, so the views in SPARE_KEPT
 # must equal release 1.0's.
-# The low-power grade's shard and top are laid out the same way.
+# The low-power grade's and the two-slot derivative's shards and tops are laid
+# out the same way.
 SPARE_LEVELS = {"fte_shard_spare": "fte_shard", "fte_shard_spare_eco": "fte_shard",
                 "fte_top_spare": "fte_top", "fte_top_spare_eco": "fte_top",
-                "fte_shard_lp": "fte_shard", "fte_top_lp": "fte_top"}
+                "fte_shard_lp": "fte_shard", "fte_top_lp": "fte_top",
+                "fte_shard_pair": "fte_shard", "fte_top_pair": "fte_top"}
 SPARE_KEPT = {"fte_shard": ("fte_shard.lef", "pin_order.txt"),
               "fte_top": ("fte_top.lef", "pin_order.txt", "6_final.v", "6_final.spef")}
 LATENCY = re.compile(r"^# (\S+) mean insertion delay: (\S+) ps at SS, (\S+) ps at FF$")
@@ -216,7 +220,8 @@ out = ["Jerboa-FTE hand-off", "===================", "",
        "netlist and Liberty views in a session that took nothing from the project (checks/).", "",
        "The spare-cell shard (fte_shard_spare), the late change made on it in metal only",
        "(fte_shard_spare_eco) and release 1.0's top kept around each (fte_top_spare, fte_top_spare_eco)",
-       "are compared with release 1.0 in a section of their own.", ""]
+       "are compared with release 1.0 in a section of their own, as are the low-power grade (fte_shard_lp,",
+       "fte_top_lp) and the two-slot derivative (fte_shard_pair, fte_top_pair).", ""]
 
 out += ["SRAM macros: empty cells in every GDS", "-------------------------------------",
         "The kit has LEF and Liberty views of its SRAM models and no layout, so each GDS below holds the",
@@ -225,7 +230,7 @@ out += ["SRAM macros: empty cells in every GDS", "------------------------------
         "and tape-out. The instances stand where the GDS places them: below, each reference as the GDS",
         "holds it (origin, rotation, mirror). The shard's routed DEF places the same instances by their",
         "lower-left corner (FN for the mirrored ones). At the top they are reached through fte_top's four",
-        "placements of fte_shard, 20 SRAM instances in all.", ""]
+        "placements of fte_shard, 20 SRAM instances in all, or 12 in fte_top_pair.", ""]
 for relative in files:
     if not relative.endswith(".gds"):
         continue
