@@ -339,6 +339,47 @@ the level without fill, in um2; utilization counts macros and taps too.
      - 14, 8 and 10 flow outputs equal to builds of commits 6029097, bf4449e and 4567bdd; low-power shard 54.0%
      - Low-power grade
 
+   * - two-slot derivative, run 0: the plan's first floorplan
+     - derivative's shard
+     - route
+     - +111.7 (flow)
+     - 0
+     - +10.4 (flow)
+     - 9 edges one track over at placement
+     - 0
+     - 8,719.7, 54.52% (above the band)
+     - Two-slot derivative
+   * - two-slot derivative, runs 1 to 3: macro gates a level higher, chains stitched by clock branch, each alone and together
+     - derivative's shard
+     - route
+     - +116.8, +63.3 and +37.6 (flow)
+     - 0
+     - +11.4 to +12.9 (flow)
+     - 4 to 9 edges at placement
+     - 0
+     - 54.49%, 54.08% and 54.10%
+     - Two-slot derivative
+   * - two-slot derivative, run 2 under the release bars
+     - derivative's shard
+     - sign-off, FAIL on ``record`` alone (no row in ``signoff.csv``)
+     - +81.2
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 54.08%; power 26.32 mW
+     - Two-slot derivative
+   * - two-slot derivative, run 4: spare grid of two columns of seven (final)
+     - derivative's shard, top around it
+     - sign-off, SIGNOFF PASS (recorded)
+     - +112.1 shard, +39.4 top
+     - 0
+     - +12.1 shard, +10.9 top
+     - 9 edges one track over at placement
+     - 0
+     - 2,658.6, 54.16%; power 26.14 and 112.02 mW
+     - Two-slot derivative
+
 ``releases.rst`` (Releases) records each release in a section of its own: its
 commit, its release run and wall times, its verdicts and what it closed.
 
