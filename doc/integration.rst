@@ -561,6 +561,22 @@ Known weaknesses
   reads +259.7 ps. The top's parasitics that it read differed and are not
   kept, so the cause was not traced (run record: Low-power grade, section Own
   checks).
+- Two-slot derivative: its shard's mean clock insertion delay is 184.2 ps at
+  SS and 107.0 ps at FF, 27 and 23 ps below release 1.0's 211.4 and 129.9 ps,
+  and release 1.0's top tree is kept as built. No limit holds the difference,
+  and only flat timing across both levels judges the crossings.
+- Two-slot derivative: flat timing reads hold +4.8 ps at FF and +7.7 ps at
+  SS, against +9.6 ps at FF for release 1.0. The worst path starts at a top
+  input port whose delay is given against the mean arrival of the shard's
+  registers, which the shorter insertion delay moves earlier.
+- Two-slot derivative: its power figures rest on the kit's SRAM views, which
+  charge each macro clock edge alike for a 256x256 and a 256x128, so the
+  macro power falls with the macro count. A real 256x256 access draws more,
+  and the saving against the low-power grade (26.14 against 27.85 mW) is not
+  claimed.
+- Two-slot derivative: its scan chains are stitched by clock branch, a
+  setting of the shared stitching step that only the derivative turns on,
+  and a datapath region wider than the plan's 18 um was not tried.
 - The Murphi models leave out the spine, response back-pressure, ages,
   counters, FULL, resets and levels above 2 (Murphi models of the shard
   pipeline and the mover, section What the models leave out).

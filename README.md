@@ -73,24 +73,26 @@ The test command is `.ci/run`, which installs what it needs and calls
 checks and the early sign-off at both levels, the shard flow through placement
 with its floorplan and scan checks and the equivalence proof, and the own
 checks' bad inputs. It adds the 1.2 GHz grade's lock and bench checks at 833 ps
-and placed shard, the spare base's placed shard, and the low-power grade's
-shard lock and bench checks, top lock and design checks, `make lp-bench` and
-placed shard, each placed shard with its early sign-off. It passed in 643 s
-from a fresh clone of commit f724647 with an empty `HOME` (lines of its log in
-`runs/ci.txt`).
+and placed shard, the spare base's placed shard, the low-power grade's shard
+lock and bench checks, top lock and design checks, `make lp-bench` and placed
+shard, and the two-slot derivative's shard lock and bench checks, top lock and
+design checks, `make pair-bench`, placed shard with its floorplan check and
+its own checks' bad inputs; each placed shard gets its early sign-off. It
+passed in 1,002 s from a fresh clone of commit 2807f38 with an empty `HOME`
+(lines of its log in `runs/ci.txt`).
 
 | Target | Action |
 |---|---|
-| `make signoff` | every configuration from a clean checkout to GDS, then the sign-off command with its release bars (no item may be open) on the six shards side by side at 2 threads each and on the six tops three at a time at 5 threads, then the own checks (`make own-checks`, flat timing after the ECO, `make grade-own-checks`, `make spare-own-checks`, `make lp-own-checks`, `make lp-bench`, `make lp-power-groups` and the grade's macro-path, SRAM-input and path-class reports) |
-| `make signoff-spare`, `make signoff-lp` | the same for the four spare configurations alone, or for the low-power grade with its own checks, testbench runs and power report by group |
-| `make compare-release RELEASE_REFERENCE=DIR GRADE_REFERENCE=DIR SPARE_REFERENCE=DIR` | the netlists, routed DEF and GDS of release 1.0, the 1.2 GHz grade and release 1.2's spare configurations against builds of commits 6029097, bf4449e and 4567bdd (the flows alone suffice there) |
+| `make signoff` | every configuration from a clean checkout to GDS, then the sign-off command with its release bars (no item may be open) on the seven shards side by side at 2 threads each and on the seven tops in groups of four and three at 4 threads, then the own checks (`make own-checks`, flat timing after the ECO, `make grade-own-checks`, `make spare-own-checks`, `make lp-own-checks`, `make lp-bench`, `make lp-power-groups`, `make pair-own-checks`, `make pair-bench`, `make pair-power-groups`, `make pair-paths` and the grade's macro-path, SRAM-input and path-class reports) |
+| `make signoff-spare`, `make signoff-lp`, `make signoff-pair` | the same for the four spare configurations alone, for the low-power grade or for the two-slot derivative, each with its own checks, testbench runs and power report by group |
+| `make compare-release RELEASE_REFERENCE=DIR GRADE_REFERENCE=DIR SPARE_REFERENCE=DIR LP_REFERENCE=DIR` | the netlists, routed DEF and GDS of release 1.0, the 1.2 GHz grade, release 1.2's spare configurations and the low-power grade against builds of commits 6029097, bf4449e, 4567bdd and f724647 (the flows alone suffice there) |
 | `make handoff` | the hand-off views of every configuration in `build/handoff` with the listing `MANIFEST.txt`, failing if a hand-off SDC does not load on its own |
 | `make model` | the Murphi models, outside CI |
 
 The sign-off command's figures are recorded in `runs/signoff.csv` by runs of
 their own, because a release run only compares against the record. The
-hand-off GDS files hold the SRAM macros (`fakeram_256x128`, `fakeram7_256x32`)
-as empty cells, because the kit has no layout for them: chip assembly must
+hand-off GDS files hold the SRAM macros (`fakeram_256x128`, `fakeram7_256x32`,
+and `fakeram7_256x256` in the derivative) as empty cells, because the kit has no layout for them: chip assembly must
 merge in their layouts, and sign-off's DRC and LVS took them as black boxes at
 their LEF pins.
 
