@@ -389,19 +389,25 @@ release run only compares), ``cells_changed`` recorded on the build of commit
 9869a2a, whose layouts are byte-identical to the release's, the grade's
 figures recorded on the build of commit d708c5d, and the four spare
 configurations' recorded on the build of commit d44866b, whose flow outputs
-equal those of the release commit, and the low-power grade's two recorded on
-the layouts of commit 8964390. The ``signoff_*.txt`` files hold the
-sign-off logs of release 1.3 (commit f724647) for all twelve configurations,
-``own_checks.txt`` the lines of its own checks of all four releases, its
-power report by group and its hand-off check, ``release_compare.txt`` its
-comparison of release 1.0's, the 1.2 GHz grade's and release 1.2's spare
-configurations' flow outputs with builds of commits 6029097, bf4449e and
-4567bdd, and ``handoff_manifest.txt`` its hand-off listing. The pictures
-``fte_*_place.png`` and ``fte_*_final.png`` are of the placed and routed shard
-and top of release 1.0, ``fte_top_1g2_final.png`` of the grade's routed top in
-release 1.1, and ``fte_shard_spare_final.png`` of the routed spare base in
-release 1.2, drawn by the flow's picture scripts and scaled to 320 pixels
-wide. ``fte_shard_lp_final.png`` is the low-power grade's routed shard with
-its five macro clock gates in red and its spare clusters in blue, drawn by
-``make lp-picture`` from the recorded layout, whose routed DEF the release
-run rebuilt byte for byte.
+equal those of the release commit, the low-power grade's two recorded on
+the layouts of commit 8964390, and the two-slot derivative's two recorded on
+the layouts that commit 1ab71fe builds, whose figures the release run of
+commit 2807f38 compared and passed (``record``). The ``signoff_*.txt`` files
+hold the sign-off logs of release 1.4 (commit 2807f38) for all fourteen
+configurations, ``own_checks.txt`` the lines of its own checks of all five
+releases, its power reports by group, its path reports of the pair write, its
+hand-off check and the verdicts of its comparison, ``release_compare.txt`` its
+comparison of release 1.0's, the 1.2 GHz grade's, release 1.2's spare
+configurations' and the low-power grade's flow outputs with builds of commits
+6029097, bf4449e, 4567bdd and f724647, and ``handoff_manifest.txt`` its
+hand-off listing. The pictures ``fte_*_place.png`` and ``fte_*_final.png``
+are of the placed and routed shard and top of release 1.0,
+``fte_top_1g2_final.png`` of the grade's routed top in release 1.1, and
+``fte_shard_spare_final.png`` of the routed spare base in release 1.2, drawn
+by the flow's picture scripts and scaled to 320 pixels wide.
+``fte_shard_lp_final.png`` is the low-power grade's routed shard with its five
+macro clock gates in red and its spare clusters in blue, drawn by ``make
+lp-picture``, and ``fte_shard_pair_final.png`` the derivative's routed shard
+with its pair macros in green, its three macro clock gates in red and its
+spare clusters in blue, drawn by ``make pair-picture``; the release run of
+release 1.4 drew both again byte for byte.

@@ -201,6 +201,12 @@ Before the recording, a ``--release`` run of run 2's layout passed every
 check but ``record``, which failed because ``runs/signoff.csv`` had no row
 for the derivative.
 
+The release run of release 1.4 (``make signoff`` in a fresh clone of commit
+2807f38, shards at 2 threads, tops at 4) gave SIGNOFF PASS for both, its
+``record`` check passing against these rows, with the same figure lines
+(``signoff_fte_shard_pair.txt``, ``signoff_fte_top_pair.txt``), and drew the
+routed picture above again byte for byte.
+
 Power by group
 --------------
 

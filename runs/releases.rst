@@ -129,3 +129,99 @@ At release 1.3, release 1.0's design is signed off at commit 6029097, both
 grades at release 1.1 (commit bf4449e), all ten configurations at release 1.2
 (commit 4567bdd), and all twelve, the low-power grade among them, at release
 1.3 (commit f724647).
+
+Release 1.4
+-----------
+
+Release 1.4, at commit 2807f38, added a derivative with two-slot SRAM macros
+(``fte_shard_pair``, ``fte_top_pair``): its shard keeps each bucket's four
+slots in two ``fakeram7_256x256`` macros, so the engine holds 12 macros
+instead of 20, with the function, outline, pins and pin order of release 1.0's
+shard, and its top is release 1.0's top as built, timed again with the
+derivative's shard views and merged again (the Jerboa-FTE plan, section
+Two-slot derivative). The derivative's work is recorded in the run record
+Two-slot derivative. The release also cut the project's README to its
+targets, with the release narratives moved here and every known weakness to
+the integration notes, section Known weaknesses.
+
+It was built on 2026-12-25 by ``make signoff``, ``make handoff`` and ``make
+compare-release`` in a fresh clone of commit 2807f38 with an empty build
+folder, in 8,042 s, 264 s and 37 s of wall time. Synthesis and place and route
+ran at 8 threads (the ECOs and the tops' stages at 4), the seven shards'
+sign-off runs at 2 threads each side by side, the seven tops' in a group of
+four and then a group of three at 4 threads, and the own checks at 4. The four
+references of ``make compare-release`` were fresh clones of commits 6029097,
+bf4449e, 4567bdd and f724647, each built by the make targets of its flows
+alone (156, 135, 232 and 230 s, beside the start of the release run).
+
+All fourteen configurations gave SIGNOFF PASS under the release bars, the
+``record`` check among the passed ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``power_mw``
+     - Setup, hold (ps)
+   * - ``fte_shard``, ``fte_shard_eco``
+     - 37.994, 37.995
+     - +101.9 and +101.5, +8.5 and +8.3
+   * - ``fte_top``, ``fte_top_eco``
+     - 159.40, 159.41
+     - +39.4, +10.9
+   * - ``fte_shard_1g2``, ``fte_top_1g2``
+     - 41.371, 173.19
+     - +35.7 and +32.6, +9.0 and +9.4
+   * - ``fte_shard_spare``, ``fte_shard_spare_eco``
+     - 38.143, 38.146
+     - +116.1 and +67.8, +6.0 and +5.4
+   * - ``fte_top_spare``, ``fte_top_spare_eco``
+     - 160.01, 160.02
+     - +39.4, +10.9
+   * - ``fte_shard_lp``, ``fte_top_lp``
+     - 27.847 (goal at most 34.0), 118.84 (at most 143.5)
+     - +120.0 and +39.4, +4.1 and +10.9
+   * - ``fte_shard_pair``, ``fte_top_pair``
+     - 26.144 (goal at most 34.0), 112.02 (at most 143.5)
+     - +112.1 and +39.4, +12.1 and +10.9
+
+The derivative's top meets the die-area goal (88,413 um2 within 88,400 to
+88,430). Every own check of the five releases passed (``runs/own_checks.txt``:
+``make own-checks``, flat timing after the ECO, ``make grade-own-checks``,
+``make spare-own-checks``, ``make lp-own-checks``, ``make pair-own-checks``,
+the grade's and the derivative's testbench runs, the power reports by group
+and the path reports). For the derivative: flat timing across both levels
+with its shard in all four placements func setup +38.7 ps at SS and +269.2 ps
+at FF, hold +7.7 and +4.8 ps, shift met; scan shift through its 4 shard and
+20 top chains; the four-state simulation of RTL, synthesized and routed
+netlists with 12 macro clock pins; the floorplan and scan check with the pair
+column's rules; targets 5 of 5, utilization 54.2% (8,661.8 of 15,992.8 um2)
+in the band 53.5 to 54.5%; spare reach 30.6 um against 35.0 um; mean
+insertion delay 184.2 ps at SS and 107.0 ps at FF; SRAM inputs +129.9 ps of
+setup at SS and +31.4 ps of hold at FF; ``make pair-bench`` 12 runs BENCH
+PASS. ``make handoff`` wrote 414 files (264 other than logs), loaded each SDC
+on its own (check-handoff PASS), and lists the derivative's shard LEF and pin
+order as equal to release 1.0's; the 224 files of release 1.3's listing other
+than logs keep their sha256. ``make compare-release`` found release 1.0's 14,
+the 1.2 GHz grade's 8, release 1.2's 10 and the low-power grade's 6 flow
+outputs equal to the reference builds (GDS apart from the dates).
+``signoff/pending`` was empty.
+
+Closed in this release were the derivative's targets and ``power_mw`` goals,
+the design review's items P1 to P4, the derivative's hand-off, the short
+README, and the flow outputs of releases 1.0 to 1.3 equal to builds of their
+commits. CI from a fresh clone of commit 2807f38 with an empty ``HOME`` and
+no lock beside it passed in 1,002 s with eight jobs, with the derivative's
+shard lock and bench checks, top lock and design checks, ``make pair-bench``,
+its placed shard with the floorplan check, its own checks' bad inputs and its
+early sign-off (``runs/ci.txt``).
+
+The figures of the project's README, section Targets and results, come from
+this run. The configurations of releases 1.0 to 1.3 rebuild byte for byte in
+it, so their figures are those of their releases.
+
+At release 1.4, release 1.0's design is signed off at commit 6029097, both
+grades at release 1.1 (commit bf4449e), all ten configurations at release 1.2
+(commit 4567bdd), all twelve at release 1.3 (commit f724647), and all
+fourteen, the two-slot derivative among them, at release 1.4 (commit
+2807f38).

@@ -10,8 +10,8 @@ and the counters. It is built in ASAP7 at 1.1 GHz as one hardened shard
 partition placed four times (the west pair mirrored) on a central spine, and
 a 1.2 GHz speed grade of the same engine is a drop-in for it.
 
-A derivative with two-slot SRAM macros is being added as the configurations
-`fte_shard_pair` and `fte_top_pair`. Its shard keeps each bucket's four slots
+A derivative with two-slot SRAM macros, the configurations `fte_shard_pair`
+and `fte_top_pair`, is signed off as well. Its shard keeps each bucket's four slots
 in two `fakeram7_256x256` macros, two slots a word, instead of four
 `fakeram_256x128`, so the engine holds 12 macros instead of 20. Its function,
 outline, pins and pin order are those of the engine above.
@@ -28,7 +28,7 @@ The routed top, from release 1.0 (commit 6029097).
 | 1.1 | bf4449e | 1.2 GHz grade, `fte_shard_1g2` and `fte_top_1g2` | SIGNOFF PASS for all six, own checks of both grades passing, hand-off written and loaded, release 1.0's netlists and routed DEF byte-identical to a build of 6029097, `signoff/pending` empty |
 | 1.2 | 4567bdd | spare base `fte_shard_spare` and its metal-only late change `fte_shard_spare_eco`, with the tops `fte_top_spare` and `fte_top_spare_eco` | SIGNOFF PASS for all ten, every own check passing, hand-off written and loaded, flow outputs of releases 1.0 and 1.1 equal to builds of 6029097 and bf4449e, `signoff/pending` empty |
 | 1.3 | f724647 | low-power grade `fte_shard_lp` and `fte_top_lp`, with gated SRAM clocks | SIGNOFF PASS for all twelve, power goals met (27.85 and 118.84 mW against 34.0 and 143.5), every own check passing, hand-off written and loaded, flow outputs of releases 1.0 to 1.2 equal to builds of 6029097, bf4449e and 4567bdd, `signoff/pending` empty |
-| 1.4 | (not yet released) | two-slot derivative fte_shard_pair/fte_top_pair, short README | release run not yet made |
+| 1.4 | 2807f38 | two-slot derivative `fte_shard_pair` and `fte_top_pair`, 12 macros instead of 20; short README | SIGNOFF PASS for all fourteen, the derivative's power goals met (26.14 and 112.02 mW against 34.0 and 143.5), every own check passing, hand-off written and loaded, flow outputs of releases 1.0 to 1.3 equal to builds of 6029097, bf4449e, 4567bdd and f724647, `signoff/pending` empty |
 
 How each release was built, in what time, and what it closed is recorded in the run record [Releases](runs/releases.rst).
 
@@ -56,15 +56,16 @@ How each release was built, in what time, and what it closed is recorded in the 
 
 ## Status
 
-Releases 1.0 to 1.3 are signed off, and all twelve configurations give
-SIGNOFF PASS under the release bars at commit f724647 with `signoff/pending`
-empty. The two-slot derivative and release 1.4 are open, and so are the
-weaknesses listed in the integration notes, section
+Releases 1.0 to 1.4 are signed off: all fourteen configurations give SIGNOFF
+PASS under the release bars at commit 2807f38 with `signoff/pending` empty,
+the power goals of the low-power grade and of the two-slot derivative met.
+Open are the weaknesses listed in the integration notes, section
 [Known weaknesses](doc/integration.rst#known-weaknesses). The figures above
-come from the release run of release 1.3 (`make signoff` in a fresh clone of
-commit f724647 with an empty build folder) and from the run records under
-`runs/`, except where a row names another run. Paths through the SRAM macros
-rest on their typical-only Liberty views and are estimates.
+come from the release run of release 1.4 (`make signoff` in a fresh clone of
+commit 2807f38 with an empty build folder, on 2026-12-25) and from the run
+records under `runs/`, except where a row names another run. Paths through
+the SRAM macros rest on their typical-only Liberty views, and power on the
+kit's SRAM views, so both are estimates.
 
 ## Use
 
