@@ -157,19 +157,19 @@ fix, and the run records say whether it did.
      - INSERT A into slot 0, INSERT B into slot 1, DELETE A (valid bits 0010), then INSERT C into the same bucket. C hits no key, so a partner half chosen by the key hits selects nothing, DECIDE writes pair 0 as C with a zero partner, and a LOOKUP of B returns MISS. An INSERT's target is the lowest free slot, not a hit.
      - serious
      - The write target is computed once in COMPARE (an UPDATE's hit, an INSERT's lowest free slot of the meta word read on the same edge) and DECIDE uses it. The partner is the target's other half (slot ``t XOR 1``), registered in COMPARE and again in DECIDE.
-     - ``+test=pair`` (the case and its variants, target odd and even in both pairs) in the derivative's testbench runs, ``make pair-bench`` and the sign-off of ``fte_shard_pair``; nine hand mutants of the pair write path, each killed by it (run record: Two-slot derivative); the sign-off mutants of ``fte_shard_pair``
+     - ``+test=pair`` (the case and its variants, target odd and even in both pairs) in the derivative's testbench runs, ``make pair-bench`` and the sign-off of ``fte_shard_pair``, passing in release 1.4's release run; nine hand mutants of the pair write path, each killed by it (run record: Two-slot derivative); the sign-off mutants of ``fte_shard_pair``
    * - P2
      - The partner word is registered twice, so the pair path takes 256 flip-flops, not 128. With the partner multiplexer and the wider write-data multiplexers it adds about 146 um2, less 32 um2 of smaller macros, which puts the shard at about 54.7% of the core, above the band's 54.5%.
      - serious
      - Estimate corrected. About 40 um2 is recovered in layout with the outline kept, and three failed attempts leave a listed miss.
-     - the targets check on the routed derivative (``make pair-own-checks``) and the area by group of each attempt in the run record
+     - the targets check on the routed derivative (``make pair-own-checks``: 54.2% in release 1.4's release run) and the area by group of each attempt in the run record
    * - P3
      - Four of the spare base's cluster sites (x = 64 um, y = 30 to 135 um) fall inside the pair column. Placed before global placement they overlap a macro, and dropped they leave mover-buffer registers beside pair 1's write pins about 51 um from the nearest cluster, beyond the 35 um reach.
      - serious
      - The derivative finds its own 14 cluster sites in the standard-cell area by query and measures the reach again.
-     - the placement stage's macro and placement checks, the spare reach check (``make pair-check-spare-reach``, with its bad input) and the floorplan and scan check on the routed derivative
+     - the placement stage's macro and placement checks, the spare reach check (``make pair-check-spare-reach``, with its bad input; 30.6 um in release 1.4's release run) and the floorplan and scan check on the routed derivative
    * - P4
      - The plan said that no macro stands in front of another's pin face, yet placed the meta macro at mid-height facing east across the datapath region from pair 0's write pins and pair 1's read pins. A check written from that rule fails the plan's own floorplan.
      - minor
      - The rule reads: no macro inside the datapath region, which is at least release 1.0's 18 um wide and sized from the congestion map.
-     - the floorplan and scan check on the routed derivative (``make pair-check-floorplan``), with its two bad inputs in ``make pair-test-checks``
+     - the floorplan and scan check on the routed derivative (``make pair-check-floorplan``, passing in release 1.4's release run), with its two bad inputs in ``make pair-test-checks``

@@ -79,8 +79,9 @@ lock and bench checks, top lock and design checks, `make lp-bench` and placed
 shard, and the two-slot derivative's shard lock and bench checks, top lock and
 design checks, `make pair-bench`, placed shard with its floorplan check and
 its own checks' bad inputs; each placed shard gets its early sign-off. It
-passed in 1,002 s from a fresh clone of commit 2807f38 with an empty `HOME`
-(lines of its log in `runs/ci.txt`).
+passed in 1,002 s from a fresh clone of the release commit 2807f38 and in
+889 s at commit 67c1a86, each with an empty `HOME` (lines of the latter's log
+in `runs/ci.txt`).
 
 | Target | Action |
 |---|---|
