@@ -415,8 +415,9 @@ After reset
 
 After ``core_rst_n`` rises, the core fetches the configuration from the
 ``hclk`` side and each shard clears its 256 buckets, its stash and its mover
-buffer, which takes 256 cycles. The parser must wait for ``reqN_ready``, which
-rises only when all four shards are ready, and the table is empty then.
+buffer, in the time that the interface specification gives (Resets). The parser
+must wait for ``reqN_ready``, which rises only when all four shards are ready,
+and the table is empty then.
 Operations in flight at a core reset are discarded without a response.
 
 ``hresetn`` alone leaves the table and the core's configuration as they are and

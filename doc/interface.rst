@@ -82,8 +82,9 @@ outcome of every operation is therefore that of a sequential table that applies
 them in acceptance order, with the exceptions below, which all concern where an
 entry is kept and never whether it is present.
 
-* Responses of one shard leave in the order of its operations. Responses of
-  different shards may overtake each other, on one lane or across lanes.
+* Responses of one shard on one lane leave in the order of its operations.
+  Responses on different lanes, and of different shards on one lane, may
+  overtake each other.
   While responses of several shards wait for one lane, the lane serves the
   shards in rotation. The response sent after one of shard s comes from the
   first of shards s+1, s+2, s+3 and s (mod 4) that has a response waiting.
@@ -233,6 +234,12 @@ is seen on ``rspN_valid`` during cycle 11 after acceptance. The limit is 13. The
 engine sustains 1.6 operations per cycle on both lanes together with 20% inserts
 and the mover running, from start level 4.
 
+A shard holds four response credits per lane, and a credit returns at the
+earliest nine cycles after its operation left INDEX, so a shard starts at most
+four operations of one lane in any nine cycles. An operation that waits for a
+response credit, a bucket hold, a reserved edge or its response lane is in
+contention. Other latencies follow from the traffic and are not specified.
+
 An operation enters the request queue of its shard on the second ``core_clk``
 edge after the edge that accepted it when every older operation has entered by
 then and its queue has room. Each lane passes its operations on in order, one an
@@ -361,13 +368,14 @@ Resets
 ``core_rst_n`` clears every register of the core domain, the skid buffers,
 queues, shards and counters included. Operations in flight are discarded without
 a response. Within two ``core_clk`` edges of its fall ``reqN_ready`` and
-``rspN_valid`` are low. After its rise, the core requests the configuration from
-the ``hclk`` side, and each shard loads the start level and clears the metadata
-of all 256 buckets, its stash and its mover buffer, which takes 256 writes and
-about 260 cycles from the arrival of the configuration. Only
-then does ``reqN_ready`` rise. The table is empty afterwards. The AHB-Lite side
-is not reset. While the core is not ready, a counter read ends with an ERROR
-response; CONFIG can still be written and is delivered once the core is ready.
+``rspN_valid`` are low. After its rise, the core fetches CONFIG from the ``hclk``
+side (see AHB-Lite registers), and each shard loads the start level and clears
+the metadata of all 256 buckets, its stash and its mover buffer in 256 writes.
+Only then does ``reqN_ready`` rise, at most 280 ``core_clk`` cycles after the
+rise of ``core_rst_n`` with ``hresetn`` high, at the rated clocks (281 in the
+1.2 GHz grade). The table is empty afterwards. The AHB-Lite side is not reset.
+While the core is not ready, a counter read ends with an ERROR response, and
+CONFIG can still be written.
 
 ``hresetn`` resets the AHB-Lite slave, CONFIG and COUNTER_SELECT to their reset
 values, and abandons a pending counter read. The core keeps running with its
@@ -398,11 +406,13 @@ AHB-Lite registers
 ------------------
 
 Only word transfers (``ahb_hsize`` = 2) are supported. A NONSEQ or SEQ transfer
-of another size ends with the two-cycle ERROR response and has no effect.
-``ahb_haddr[1:0]`` are ignored. Unlisted addresses read as zero and ignore
-writes, with an OKAY response. IDLE and BUSY transfers get a zero-wait OKAY.
-Writes and reads of the listed registers other than COUNTER_DATA complete
-without wait states.
+of another size ends with the two-cycle ERROR response, with no wait state
+before it, and has no effect. ``ahb_haddr[1:0]`` are ignored. Unlisted addresses
+read as zero and ignore writes, with an OKAY response. IDLE and BUSY transfers
+get a zero-wait OKAY. Writes and reads of the listed registers other than
+COUNTER_DATA complete without wait states. Writes to the read-only registers
+are ignored with a zero-wait OKAY. Bits not listed read as zero, and CONFIG
+reads back START_LEVEL as clamped.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -426,24 +436,31 @@ without wait states.
      - STATUS
      - RO
      - see fields
-     - [0] CORE_READY, the synchronized ready state of the core, which an ``hresetn`` alone does not clear; [1] CONFIG_BUSY, a configuration transfer is in progress, 0 after ``hresetn``
+     - [0] CORE_READY, which follows within three ``hclk`` cycles the core's ready state, set one ``core_clk`` edge before ``reqN_ready`` first rises after a core reset; an ``hresetn`` alone does not clear it; [1] CONFIG_BUSY, 1 from a CONFIG write or an ``hresetn``, and while the core fetches CONFIG after a core reset, until the core holds the configuration and the transfer has ended
    * - 0x00C
      - COUNTER_SELECT
      - RW
      - 0
-     - [2:0] UNIT (0 to 3 shard, 4 spine); [12:8] INDEX
+     - [2:0] UNIT (0 to 3 shard, 4 spine; UNIT 5 to 7 read as zero); [12:8] INDEX
    * - 0x010
      - COUNTER_DATA
      - RO
      - none
-     - A read fetches the selected counter from the core, with wait states. ERROR when CORE_READY is low at the address phase or falls before the value arrives
+     - A read fetches from the core, with wait states, the counter selected at the end of its address phase, including by a write of COUNTER_SELECT that ends there. ERROR when CORE_READY is low at the address phase or falls before the value arrives
 
-Every write of CONFIG is sent to the core whole. A CONFIG written while the core
-is in reset is the one that the core receives after its reset, so its START_LEVEL
-applies at that post-reset clear. A write of CONFIG while a
-transfer is in progress is sent after it. Counters are 32 bits, wrap, and are
-cleared by a core reset. A counter read during traffic returns a value that the
-counter held on some edge between the address phase and the end of the transfer.
+Every write of CONFIG is sent to the core whole. After a core reset the core
+fetches CONFIG, before its clear, within 6 ``hclk`` cycles of the rise of
+``core_rst_n`` with ``hresetn`` high, at the rated clocks. A CONFIG written while
+the core is in reset is the one that it fetches, so its START_LEVEL applies at
+that post-reset clear. A write that ends within those 6 cycles is delivered, but
+its START_LEVEL may or may not apply at that clear. Later writes are delivered as
+writes to a running core, so their START_LEVEL waits for the next core reset. A
+write of CONFIG while a transfer is in progress is sent after it. Counters are
+32 bits, wrap, and are cleared by a core reset. A counter read during traffic
+returns a value that the counter held on some edge between the address phase
+and the end of the transfer. The spine's counters step on the ``core_clk`` edge
+after the handshake that they count, and a shard's counter counts an operation
+before its response can appear on ``rspN_valid``.
 
 .. list-table:: Counters of a shard (UNIT 0 to 3)
    :header-rows: 1
@@ -520,6 +537,8 @@ INDEX values 16 to 31 read as zero.
    * - 3
      - lane1_responses
      - responses taken on lane 1
+
+INDEX values 4 to 31 read as zero.
 
 Shard partition ports
 ---------------------
